@@ -1,0 +1,135 @@
+Labasa-PNC integration notes
+============================
+
+The modem carries four instances of ``labasa_pnc``, one for each 200 MHz carrier. Each is a flat hardened block
+on ASAP7 that uses M1 to M7 only, with its supply on M7 straps. It sits between the RF front end (samples, on
+``fe_clk``), the pilot estimator (estimates, on ``clk``) and the equalizer (bins, on ``clk``), and is controlled
+over AXI4-Lite at half the core clock. The estimator and the equalizer share ``clk`` with the block without
+retiming. The ports and their behaviour are specified in the interface specification, and the port budgets in the
+plan (section Timing at the ports).
+
+Clocks and ``lite_phase``
+-------------------------
+
+Each instance divides ``clk`` by two for its AXI4-Lite side. The modem drives ``lite_phase`` to all four
+instances from one source, a flop on ``clk`` that toggles every cycle, reset or not. ``lite_phase`` is high in
+the ``clk`` cycle that ends with a ``lite_clk`` rising edge. While an instance's reset is asserted its divider
+copies ``lite_phase`` on each ``clk`` edge, and after release it keeps toggling in that phase. All four instances
+therefore have their ``lite_clk`` edges on the same ``clk`` edges.
+
+The AXI4-Lite master aligns to the same signal. It either runs on ``clk`` with ``lite_phase`` as its clock
+enable, so that its registers update only on the edges that end a ``lite_phase``-high cycle, or on a half-rate
+clock of its own whose divider follows ``lite_phase`` in the same way. The AXI4-Lite paths then have the full
+1,818 ps. A master that ran a cycle out of phase would leave only 909 - 730 - 27 = 152 ps inside the block.
+
+``lite_phase`` is an input on ``clk`` with half the period (454.5 ps) of external delay, counted from the block's
+mean clock arrival. The AXI4-Lite ports and ``irq`` have 730 ps each way, counted from the mean arrival of
+``lite_clk`` at the block's registers, which is balanced to the ``clk`` sinks. The block's clock insertion (about
+300 ps, estimate) is in its Liberty view, and the modem's tree must balance the estimator and the equalizer to it.
+
+Symbol numbers
+--------------
+
+A symbol and its estimate are paired by number, not by order. ``s_axis_tuser`` on the samples of a symbol and
+``est_symbol`` on its estimate must come from one counter, the modem's 8-bit symbol counter, which advances once
+per OFDM symbol and wraps at 256. The front end sends the count of each symbol on its samples and the estimator
+sends the same count with its estimate. A symbol that the front end skips still advances the count. With both
+taken from one counter, a reset or a dropped symbol on one side cannot shift the pairing, because the block
+discards whichever of the two has no partner and flags EST_ERR. Estimates must arrive in symbol order, and an
+estimate must never be more than 127 symbols ahead of or behind the symbol waiting in the block.
+
+Long prefix
+-----------
+
+``est_long_cp`` is 1 on the estimate of each symbol whose cyclic prefix is the long one, in NR the first symbol of
+every half subframe. The block bridges the last 32 samples of symbol m toward the first phase point of symbol
+m + 1, across the prefix of m + 1, and takes that prefix's length from the flag on the estimate of m + 1. The
+registers N_CP and N_CP_LONG must hold the two prefix lengths of the stream in samples (144 and 272 at 2,048
+points, the reset values). The flag comes from the same timing source as the symbol numbers.
+
+Resets
+------
+
+=============== =============================== ====================================================================
+Reset           Minimum length                  Rules
+=============== =============================== ====================================================================
+``rst_n``       16 ``clk`` cycles               ``clk`` running and ``lite_phase`` toggling throughout. Resets the
+                                                ``clk`` and ``lite_clk`` domains and the estimate queue
+``fe_rst_n``    8 ``fe_clk`` cycles             ``fe_clk`` running. Resets the ``fe_clk`` domain
+=============== =============================== ====================================================================
+
+The two resets may be driven apart or together, in any order. Both are asserted asynchronously and released
+through synchronizers inside the block. The estimator is reset with ``rst_n``. After either reset the block drops
+samples up to the first ``s_axis_tlast`` and pairs the following symbols by number. A symbol being sent when
+``rst_n`` falls is cut off without ``m_axis_tlast``, so the equalizer must be reset with the block or drop a symbol
+that ends without it. The block accepts AXI4-Lite requests within 16 ``clk`` cycles after ``rst_n`` rises. The
+registers return to their reset values, so software sets ENABLE again after each ``rst_n``. The twiddle table is
+not reset and is loaded once after power-up, before ENABLE is first set.
+
+Power
+-----
+
+The block has one supply, VDD at 0.7 V typical, and VSS. Its supply pins are the M7 straps, 0.544 um wide, VDD and
+VSS alternating at 1.28 um. The modem feeds each instance from bumps of its own:
+
+* VDD bumps on a 50 um square lattice, with one at the centre of the block's die.
+* VSS bumps on the same lattice, offset by 25 um in x and in y.
+* Each bump's pad, in the modem's layers above the block, connects to all M7 straps of its rail within a 16 um
+  square centred on the bump.
+
+The modem places each instance with the centre of its die on a VDD bump site. For the static IR analysis, the
+sources of each rail are the points where its M7 straps cross its M6 straps inside each bump's 16 um square. The
+drop limit of 2.5% per rail belongs to the block alone, with 10 mW per 256x256 macro and 4 mW per 256x64 macro.
+A different bump map needs a new IR run.
+
+Pins
+----
+
+Signal pins are on M4 on the west and east edges and on M5 on the south edge. The north edge has none. Positions
+are for the estimated die (260.9 x 173.9 um) and move with the outline that the first synthesis fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Edge
+     - Ports, in order
+     - Position
+   * - West
+     - ``s_axis_tready``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``, ``s_axis_tdata`` from the north,
+       then ``est_ready``, ``est_valid``, ``est_last``, ``est_long_cp``, ``est_symbol``, ``est_data``
+     - y 86 down to 2 um, below the north row of macros
+   * - East
+     - ``m_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``, ``m_axis_tdata``
+     - y 44 to 128 um, facing the FFT
+   * - South
+     - ``fe_clk``, ``fe_rst_n``, then the test ports (``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``), the
+       AXI4-Lite ports and ``irq``, then ``rst_n``, ``lite_phase`` and ``clk``
+     - x 2 to 92 um, west of the twiddle macros
+
+Test
+----
+
+``test_mode`` is held at 0 in function. For scan it is 1, which puts all registers on ``clk`` and each reset on its
+pin. Scan shifts at 100 MHz through 16 chains between ``scan_in`` and ``scan_out``. Each stage of a chain inverts,
+so a chain's output is its input inverted once per flop.
+
+Hand-off views
+--------------
+
+The Makefile builds these views from a clean checkout, beside the seven-layer set-up script and the run record.
+
+=========== ========================================================= =================================================
+View        Contents                                                  Used for
+=========== ========================================================= =================================================
+GDS         The final layout, M1 to M7 and nothing above              The modem's merge, DRC and LVS
+LEF         Outline, pins by edge and layer, obstructions, M7 supply  Placing and routing the instances at the modem
+            straps
+Liberty     Timing model at the slow and the fast corner, one corner  The modem's timing: port setup, hold and delay,
+            a file                                                    clock insertion
+Netlist     Final gate-level Verilog with the scan chains stitched    Equivalence, gate simulation and flat timing at
+                                                                      the modem
+SPEF        Parasitics extracted from the final layout                Flat timing of the modem with the block inside
+SDC         The block's func and shift constraints                    The clocks, the generated ``lite_clk``, the port
+                                                                      budgets and the modes the modem must honour
+=========== ========================================================= =================================================

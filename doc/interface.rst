@@ -1,0 +1,478 @@
+Labasa-PNC interface
+====================
+
+``labasa_pnc`` takes the cyclic-prefix-stripped samples of one carrier from the RF front end, 2,048 per symbol,
+and the five phase-noise coefficients of each symbol from the pilot estimator. It derotates each sample by the
+phase trajectory that the coefficients describe and returns the 2,048 bins of the corrected symbol to the equalizer.
+Control and the twiddle table are reached over AXI4-Lite.
+
+Clocks
+------
+
+============ ============================ ===========================================================
+Clock        Frequency                    Relation
+============ ============================ ===========================================================
+``clk``      1.1 GHz (0.909 ns)           Core clock, also used by the estimator and the equalizer
+``lite_clk`` 550 MHz (1.818 ns)           ``clk`` divided by two inside the block, in the phase that
+                                          ``lite_phase`` gives
+``fe_clk``   491.52 MHz (2.034 ns)        Front-end clock, asynchronous to both others
+============ ============================ ===========================================================
+
+``lite_clk`` is not a port. Its rising edges fall on the ``clk`` rising edges that end a cycle in which
+``lite_phase`` is high. The AXI4-Lite ports are sampled and driven on those edges.
+
+Ports
+-----
+
+Every complex value (sample, coefficient, bin, twiddle) is a 32-bit word with I in [15:0] and Q in [31:16], each
+16-bit two's complement. All control ports are active high unless the name ends in ``_n``.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+============== ========= ===== ========= =========================================================================
+Port           Direction Width Clock     Meaning
+============== ========= ===== ========= =========================================================================
+``clk``        in        1               Core clock
+``fe_clk``     in        1               Front-end clock
+``rst_n``      in        1     async     Resets the ``clk`` and ``lite_clk`` domains, active low
+``fe_rst_n``   in        1     async     Resets the ``fe_clk`` domain, active low
+``lite_phase`` in        1     ``clk``   High in the ``clk`` cycle that ends with a ``lite_clk`` rising edge.
+                                         Toggles every ``clk`` cycle, in reset too
+============== ========= ===== ========= =========================================================================
+
+Samples (AXI4-Stream slave)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================= ========= ===== ========== ======================================================================
+Port              Direction Width Clock      Meaning
+================= ========= ===== ========== ======================================================================
+``s_axis_tdata``  in        32    ``fe_clk`` Sample
+``s_axis_tuser``  in        8     ``fe_clk`` Symbol number, taken from sample 0 of each symbol
+``s_axis_tlast``  in        1     ``fe_clk`` Marks sample 2047
+``s_axis_tvalid`` in        1     ``fe_clk`` Sample valid
+``s_axis_tready`` out       1     ``fe_clk`` Sample accepted when high with ``s_axis_tvalid``
+================= ========= ===== ========== ======================================================================
+
+Estimates (valid/ready)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ========= ===== ======= ===========================================================================
+Port            Direction Width Clock   Meaning
+=============== ========= ===== ======= ===========================================================================
+``est_data``    in        160   ``clk`` c0 in [31:0], c-2 in [63:32], c-1 in [95:64], c+1 in [127:96],
+                                        c+2 in [159:128]
+``est_symbol``  in        8     ``clk`` Symbol number of this estimate
+``est_long_cp`` in        1     ``clk`` The cyclic prefix in front of this estimate's symbol is the long one
+``est_last``    in        1     ``clk`` Last symbol of a burst: its last segment is not bridged to a next estimate
+``est_valid``   in        1     ``clk`` Estimate valid
+``est_ready``   out       1     ``clk`` Estimate accepted when high with ``est_valid``
+=============== ========= ===== ======= ===========================================================================
+
+c0 is the common phase error and c-2 to c+2 are the ICI coefficients, each a complex Q1.15 value.
+
+Bins (AXI4-Stream master)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================= ========= ===== ======= =========================================================================
+Port              Direction Width Clock   Meaning
+================= ========= ===== ======= =========================================================================
+``m_axis_tdata``  out       64    ``clk`` Bin 2b in [31:0] and bin 2b+1 in [63:32] of beat b
+``m_axis_tuser``  out       8     ``clk`` Symbol number of the bins
+``m_axis_tlast``  out       1     ``clk`` Beat 1023 (bins 2046 and 2047)
+``m_axis_tvalid`` out       1     ``clk`` Beat valid
+``m_axis_tready`` in        1     ``clk`` Beat taken when high with ``m_axis_tvalid``
+================= ========= ===== ======= =========================================================================
+
+Control (AXI4-Lite slave)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================== ========= ===== ============ ===================================================================
+Port               Direction Width Clock        Meaning
+================== ========= ===== ============ ===================================================================
+``s_axil_awaddr``  in        12    ``lite_clk`` Write byte address
+``s_axil_awvalid`` in        1     ``lite_clk`` Write address valid
+``s_axil_awready`` out       1     ``lite_clk`` Write address accepted
+``s_axil_wdata``   in        32    ``lite_clk`` Write data
+``s_axil_wstrb``   in        4     ``lite_clk`` Byte strobes, only 4'hF is accepted
+``s_axil_wvalid``  in        1     ``lite_clk`` Write data valid
+``s_axil_wready``  out       1     ``lite_clk`` Write data accepted
+``s_axil_bresp``   out       2     ``lite_clk`` Write response, 2'b00 OKAY or 2'b10 SLVERR
+``s_axil_bvalid``  out       1     ``lite_clk`` Write response valid
+``s_axil_bready``  in        1     ``lite_clk`` Write response taken
+``s_axil_araddr``  in        12    ``lite_clk`` Read byte address
+``s_axil_arvalid`` in        1     ``lite_clk`` Read address valid
+``s_axil_arready`` out       1     ``lite_clk`` Read address accepted
+``s_axil_rdata``   out       32    ``lite_clk`` Read data
+``s_axil_rresp``   out       2     ``lite_clk`` Read response, 2'b00 OKAY or 2'b10 SLVERR
+``s_axil_rvalid``  out       1     ``lite_clk`` Read data valid
+``s_axil_rready``  in        1     ``lite_clk`` Read data taken
+``irq``            out       1     ``lite_clk`` Interrupt, a registered level
+================== ========= ===== ============ ===================================================================
+
+Test
+~~~~
+
+============= ========= ===== ========= ===========================================================================
+Port          Direction Width Clock     Meaning
+============= ========= ===== ========= ===========================================================================
+``test_mode`` in        1     static    0 in function. 1 in scan: all registers on ``clk``, reset
+                                        synchronizers bypassed
+``scan_en``   in        1     ``clk``   Scan shift enable, also the test enable of the clock gates
+``scan_in``   in        16    ``clk``   Scan chain inputs
+``scan_out``  out       16    ``clk``   Scan chain outputs, low in the RTL until the chains are stitched
+============= ========= ===== ========= ===========================================================================
+
+There are no other ports. Function is specified for ``test_mode`` = 0 and ``scan_en`` = 0 only.
+
+Samples
+-------
+
+Samples follow the AXI4-Stream rules: a sample moves on an ``fe_clk`` edge where ``s_axis_tvalid`` and
+``s_axis_tready`` are both high. They enter a 16-entry FIFO whose ``clk`` side takes one entry every ``clk`` cycle
+that one is present. The FIFO drains faster than ``fe_clk`` can fill it, so ``s_axis_tready`` is low only while
+either side of the FIFO is in reset. The block never holds the stream back for lack of store space. It drops the
+symbol instead (see Symbol framing).
+
+Three stores of one symbol each hold the symbol arriving and the symbols waiting for their estimates. A symbol
+takes a free store at its sample 0 and gets the ``s_axis_tuser`` value of that sample as its number. The value on
+later samples is ignored.
+
+Symbol framing
+~~~~~~~~~~~~~~
+
+Samples are counted from 0 at the first sample of a symbol.
+
+=================================================== ===============================================================
+Case                                                Outcome
+=================================================== ===============================================================
+``s_axis_tlast`` on sample 2047                     The symbol is complete and waits for its estimate, in arrival
+                                                    order
+``s_axis_tlast`` before sample 2047 (early)         FRAME_ERR. The symbol is discarded and the next sample is
+                                                    sample 0
+No ``s_axis_tlast`` on sample 2047 (late or         FRAME_ERR. The symbol is discarded and samples are dropped up
+missing)                                            to and including the next ``s_axis_tlast``
+No free store at sample 0 (overflow)                OVERFLOW, DROPS[15:0] + 1. Samples are dropped up to and
+                                                    including the next ``s_axis_tlast``
+After any reset                                     Samples are dropped up to and including the first
+                                                    ``s_axis_tlast``, without a flag
+=================================================== ===============================================================
+
+A frame error is flagged but not counted in DROPS.
+
+Estimates
+---------
+
+An estimate moves on a ``clk`` edge where ``est_valid`` and ``est_ready`` are both high, and the sender holds
+``est_valid`` and its data until then. Estimates go into a queue of four records in arrival order. ``est_ready``
+is low while the queue is full or the ``clk`` domain is in reset. Estimates must arrive in symbol order.
+
+Symbol numbers and pairing
+--------------------------
+
+A symbol and an estimate belong together when their numbers are equal. Numbers are 8 bits and wrap from 255 to 0.
+The pairing is decided between the oldest waiting symbol s and the estimate e at the head of the queue, whenever
+both exist, from d = e.symbol - s.number taken as a signed 8-bit value:
+
+=================== ================================================================================================
+d                   Outcome
+=================== ================================================================================================
+d < 0               The estimate has no symbol. It is discarded, EST_ERR, DROPS[31:16] + 1
+d > 0               The symbol has no estimate. It is discarded, EST_ERR, DROPS[15:0] + 1
+d = 0, e.last = 1   Ready. The last segment holds the phase (no bridge)
+d = 0, e.last = 0   Ready once a second record is queued. If that record's number is s + 1, it bridges the last
+                    segment, else the phase is held, without a flag. Until then the symbol waits
+=================== ================================================================================================
+
+A symbol therefore needs the estimate of the next symbol, or its estimate with ``est_last``, before it can
+start. A symbol whose estimate never comes waits until a later estimate reaches the head of the queue. Estimates
+wait in the queue while no symbol is waiting, so after four of them ``est_ready`` stays low.
+
+Processing
+----------
+
+The oldest ready symbol starts when ENABLE is 1, the transform of the previous symbol has finished its last pass,
+and no twiddle store access is in progress. At its start the block takes SCALE, N_CP and N_CP_LONG, the head
+estimate (which then leaves the queue) and the bridge record's coefficients and ``est_long_cp`` (which stays
+queued). BUSY is high from the start to the end of the last pass of the transform.
+
+The block sustains one symbol per 9,800 ``clk`` cycles. Without contention (``m_axis_tready`` high, the previous
+symbol already sent), the first beat of symbol m is valid at most 6,000 ``clk`` cycles after the estimate of
+symbol m + 1 is accepted, or after the estimate of m itself when that carries ``est_last``. The testbench prints
+``FIGURE symbol_cycles N`` (workload at the full front-end rate, mean cycles between the last beats of consecutive
+symbols) and ``FIGURE latency_cycles N`` (paced symbols, the largest of those times).
+
+Bins
+----
+
+Each symbol leaves as 1,024 beats in order, beat b holding bins 2b and 2b+1 in natural order, with its number on
+``m_axis_tuser`` and ``m_axis_tlast`` on beat 1023. The AXI4-Stream rules apply: once ``m_axis_tvalid`` is high,
+it and the beat stay unchanged until ``m_axis_tready`` is high. ``m_axis_tvalid`` may fall between beats, so a
+receiver must not count on consecutive cycles. DONE is set and SYMBOLS counts up on each last beat.
+
+Registers
+---------
+
+Addresses are byte addresses on the 12-bit AXI4-Lite address. Unused bits read as 0.
+
+=========== ============== ======== ============ ==================================================================
+Address     Name           Access   Reset        Contents
+=========== ============== ======== ============ ==================================================================
+0x000       ID             RO       0x504E4301   Block identifier
+0x004       CTRL           RW       0x0          Control
+0x008       STATUS         RO, W1C  0x0          Busy and sticky event flags
+0x00C       IRQ_EN         RW       0x0          Interrupt enables of STATUS[5:1]
+0x010       SCALE          RW       0x6AA        Right shift of each FFT pass
+0x014       N_CP           RW       144          Normal cyclic-prefix length
+0x018       N_CP_LONG      RW       272          Long cyclic-prefix length
+0x01C       SYMBOLS        RO       0x0          Symbols sent, counting last beats
+0x020       DROPS          RO       0x0          Dropped symbols and discarded estimates
+0x800       TWIDDLE        RW       not reset    Twiddle entries r = 0 to 511 at 0x800 + 4r, up to 0xFFC
+=========== ============== ======== ============ ==================================================================
+
+========== ======= ============ ====== ============================================================================
+Register   Bits    Field        Access Meaning
+========== ======= ============ ====== ============================================================================
+CTRL       [0]     ENABLE       RW     Symbols may start. Cleared, started symbols still finish
+STATUS     [0]     BUSY         RO     A transform is running (from start to the end of its last pass)
+STATUS     [1]     SAT          W1C    A 16-bit result was clamped (trajectory, derotator or FFT)
+STATUS     [2]     OVERFLOW     W1C    A symbol found no free store
+STATUS     [3]     FRAME_ERR    W1C    A symbol had an early, late or missing ``s_axis_tlast``
+STATUS     [4]     EST_ERR      W1C    An estimate or a symbol was discarded by the pairing
+STATUS     [5]     DONE         W1C    A symbol's last beat was sent
+IRQ_EN     [5:1]   IRQ_EN       RW     Enable of each STATUS[5:1] flag onto ``irq``
+SCALE      [1:0]   S0           RW     Right shift of pass 0 (reset 2)
+SCALE      [3:2]   S1           RW     Right shift of pass 1 (reset 2)
+SCALE      [5:4]   S2           RW     Right shift of pass 2 (reset 2)
+SCALE      [7:6]   S3           RW     Right shift of pass 3 (reset 2)
+SCALE      [9:8]   S4           RW     Right shift of pass 4 (reset 2)
+SCALE      [11:10] S5           RW     Right shift of pass 5, the radix-2 pass (reset 1)
+N_CP       [8:0]   N_CP         RW     Prefix length in samples before a symbol without ``est_long_cp``
+N_CP_LONG  [8:0]   N_CP_LONG    RW     Prefix length in samples before a symbol with ``est_long_cp``
+SYMBOLS    [31:0]  SYMBOLS      RO     Count of last beats, wraps
+DROPS      [15:0]  SYMBOL_DROPS RO     Symbols dropped for overflow or a missing estimate, stops at 0xFFFF
+DROPS      [31:16] EST_DROPS    RO     Estimates discarded for want of a symbol, stops at 0xFFFF
+TWIDDLE    [31:0]  ENTRY        RW     Twiddle entry r, I in [15:0] and Q in [31:16]
+========== ======= ============ ====== ============================================================================
+
+The STATUS flags are kept on ``clk`` and read as levels. Writing 1 to a flag clears it and writing 0 leaves it.
+An event that sets a flag lasts at least two ``clk`` cycles or is held, so none is lost between the two clocks.
+``irq`` is high while any flag of STATUS[5:1] is set together with its enable in IRQ_EN, through one register
+on ``lite_clk``.
+
+Twiddle window
+~~~~~~~~~~~~~~
+
+The twiddle store keeps 256 words of two entries, word w holding entry w in [31:0] and entry w + 256 in [63:32],
+in three copies that are always written together. Software loads word w by writing entry w and then entry
+w + 256:
+
+* A write of entry r < 256 goes to a holding register only and is always answered OKAY.
+* A write of entry r >= 256 writes {wdata, holding register} to word r - 256 of all three copies.
+* A read of entry r returns entry r from the store, not the holding register.
+
+Store accesses (writes of r >= 256 and all reads) get SLVERR and have no effect while BUSY is 1. The twiddle
+contents and the holding register are not reset, and the table must be loaded before ENABLE is set.
+
+AXI4-Lite behaviour
+-------------------
+
+The block keeps one write and one read in flight, and the two proceed independently. It raises ``s_axil_awready``
+and ``s_axil_wready`` together, in one ``lite_clk`` cycle, once both valids are high and no write response is
+waiting. ``s_axil_arready`` rises once ``s_axil_arvalid`` is high and no read response is waiting. A response
+stays valid until the master takes it. The readies stay low during a reset of the ``clk`` or ``lite_clk`` domain
+and until the ``lite_clk`` side has seen the ``clk`` side leave reset.
+
+=========================================================== ========== ==========================================
+Request                                                     Response   Effect
+=========================================================== ========== ==========================================
+Write to CTRL, STATUS, IRQ_EN, SCALE, N_CP, N_CP_LONG       OKAY       Written (STATUS as W1C)
+Write to ID, SYMBOLS or DROPS                               SLVERR     None
+Write of a twiddle entry                                    OKAY or    See Twiddle window
+                                                            SLVERR
+Any write with ``s_axil_wstrb`` other than 4'hF             SLVERR     None
+Read of a register or of a twiddle entry when not BUSY      OKAY       Data
+Read of a twiddle entry while BUSY                          SLVERR     Read data 0
+Address with bits [1:0] not zero, or unmapped               SLVERR     None, read data 0
+(0x024 to 0x7FC)
+=========================================================== ========== ==========================================
+
+Resets
+------
+
+Both resets are active low and are asserted asynchronously at the pins. Their release is synchronized inside the
+block. The handshake outputs (``s_axis_tready``, ``est_ready``, ``m_axis_tvalid``, ``s_axil_awready``,
+``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``, ``s_axil_rvalid`` and ``irq``) are held low from the
+moment the reset of their domain is asserted, so no port accepts or offers a transfer while the logic behind it is
+in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 20 36
+
+   * - Reset
+     - Clears
+     - Minimum length
+     - First access after release
+   * - ``rst_n`` alone
+     - The ``clk`` and ``lite_clk`` domains: registers, estimate queue, stores, engine, output, both sides of
+       the sample FIFO. Not the twiddle contents or holding register
+     - 16 ``clk`` cycles, with ``clk`` running and ``lite_phase`` toggling
+     - AXI4-Lite requests are accepted within 16 ``clk`` cycles after ``rst_n`` rises. A request presented
+       earlier waits and then completes normally. ``est_ready`` rises within 16 ``clk`` cycles and
+       ``s_axis_tready`` within 16 ``clk`` cycles plus 4 ``fe_clk`` cycles
+   * - ``fe_rst_n`` alone
+     - The ``fe_clk`` domain and both sides of the sample FIFO. The symbol being stored is discarded without a
+       flag. Waiting symbols, estimates, registers and the output go on
+     - 8 ``fe_clk`` cycles, with ``fe_clk`` running
+     - ``s_axis_tready`` rises within 4 ``fe_clk`` cycles after ``fe_rst_n`` rises
+   * - Both
+     - All of the above
+     - Each its own length, with any overlap and either release order
+     - As for each alone. ``s_axis_tready`` follows the later release
+
+During ``rst_n`` the block lowers ``s_axis_tready`` within 3 ``fe_clk`` cycles. Samples accepted in between
+are discarded with the rest of the FIFO. If ``fe_clk`` stops, the FIFO's ``fe_clk`` side stays in reset until
+``fe_clk`` runs again, and ``s_axis_tready`` stays low meanwhile. After either reset the sample stream is dropped
+up to and including the first ``s_axis_tlast``, and symbol numbers pair the symbols and estimates that follow.
+A symbol being sent when ``rst_n`` falls is cut off without ``m_axis_tlast``. ``test_mode`` = 1 bypasses the
+reset synchronizers, so each reset then acts directly from its pin.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - Twiddle store access while BUSY
+     - SLVERR, no effect. BUSY is judged in the ``clk`` cycle in which the request reaches the store. An access
+       that reaches it while BUSY is 0 completes, and no symbol starts until it has.
+   * - A twiddle write and a twiddle read waiting at once
+     - The write goes first. The read then returns the new entry, or SLVERR if a symbol started in between.
+   * - A write of entry r < 256 while BUSY
+     - OKAY. Only the holding register is written.
+   * - A register read and write in the same ``lite_clk`` cycle on one register
+     - The read returns the value before the write.
+   * - ENABLE cleared while a symbol is under way
+     - The symbols already started finish, through their last beats. No symbol starts until ENABLE is 1 again. Storing,
+       pairing and the flags go on, so waiting symbols may overflow the stores.
+   * - SCALE, N_CP or N_CP_LONG written while a symbol is under way
+     - The symbol keeps the values taken at its start. The next symbol to start takes the new value. When the
+       write's response and the start are within two ``clk`` cycles of each other, either value is allowed.
+   * - A W1C clear and a new event on one flag in the same ``clk`` cycle
+     - The event wins and the flag stays 1.
+   * - Sample FIFO full
+     - ``s_axis_tready`` is low. The FIFO fills only while its ``clk`` side is held in reset.
+   * - No free store at sample 0
+     - OVERFLOW, DROPS[15:0] + 1, the symbol is dropped through its ``s_axis_tlast``. The stream is not held.
+   * - ``s_axis_tlast`` early, late or missing
+     - As in Symbol framing.
+   * - ``s_axis_tuser`` changing within a symbol
+     - Ignored. Only sample 0 counts.
+   * - Estimate late
+     - The symbol waits. Later symbols fill the free stores and then overflow.
+   * - Estimate missing
+     - When the next estimate reaches the head, the symbol is discarded (d > 0).
+   * - Estimate extra, or for a symbol that was dropped
+     - Discarded when it reaches the head (d < 0).
+   * - Estimate queue full
+     - ``est_ready`` is low until the pairing or a start takes the head record.
+   * - ``est_last`` on the head estimate
+     - The symbol starts without waiting for another estimate and holds p(63) over its last segment.
+   * - Bridge record with a number other than s + 1
+     - The phase is held, without a flag.
+   * - ``m_axis_tready`` low
+     - The beat is held. The next transform waits for the last beat, and arriving symbols wait or overflow.
+   * - DROPS field at 0xFFFF
+     - It stays at 0xFFFF until reset.
+   * - A reset during any transfer
+     - As in Resets. The transfer is lost and nothing is accepted until release.
+
+Arithmetic
+----------
+
+The bins are bit-exact with the rules below, which the reference model follows. ``>>`` is an arithmetic shift
+right (floor). ``sat16(v)`` clamps v to [-32768, 32767], and each clamp sets STATUS.SAT. ``rsh(v, s)`` is v for
+s = 0 and ``(v + 2^(s-1)) >> s`` otherwise. Complex values are (re, im) with re from I. Products are exact
+before any shift.
+
+Trajectory
+~~~~~~~~~~
+
+The table E(t), t = 0 to 63, holds ``clamp(roundaway(32768 cos(2 pi t / 64)))`` and
+``clamp(roundaway(32768 sin(2 pi t / 64)))``, with half rounded away from zero and clamped to [-32768, 32767],
+so E(0) = (32767, 0). Point i = 0 to 63 of a symbol with coefficients c0, c-2, c-1, c+1, c+2 is::
+
+    acc  = c0 * 32768 + sum over q in {-2, -1, +1, +2} of c_q * E((q * i) mod 64)
+    p(i) = sat16((acc + 16384) >> 15)                     per component
+
+``(q * i) mod 64`` is taken in 0 to 63. p(64) is the same formula at i = 0 with the bridge record's
+coefficients. With the phase held, p(64) = p(63).
+
+Interpolation
+~~~~~~~~~~~~~
+
+For sample n = 0 to 2047, segment i = n >> 5 and t = n & 31::
+
+    i < 63:  step = (p(i+1) - p(i)) * 2^11
+    i = 63:  d     = p(64) - p(63)
+             L     = 32 + (bridge est_long_cp ? N_CP_LONG : N_CP)
+             RECIP = (floor(2^22 / L) + 1) >> 1
+             step  = (d * RECIP) >> 5
+    phi(n) = (p(i) * 2^16 + t * step + 2^15) >> 16         per component
+
+With the phase held, d = 0 and L = 32 + N_CP. phi needs no clamp.
+
+Derotation
+~~~~~~~~~~
+
+Sample x = (xr, xi) and phasor phi(n) = (fr, fi)::
+
+    yr  = xr * fr + xi * fi
+    yi  = xi * fr - xr * fi
+    out = sat16((y + 2^14) >> 15)                         per component
+
+FFT
+~~~
+
+The transform is a forward 2,048-point FFT, W = exp(-j 2 pi / 2048), by decimation in frequency in place.
+Passes s = 0 to 4 are radix-4 on sample index bits [10-2s : 9-2s], and pass 5 is radix-2 on bit 0. S_s is
+SCALE[2s+1 : 2s]. A radix-4 butterfly with base index j (its digit bits zero) takes
+a_d = x[j + d * 2^(9-2s)], d = 0 to 3::
+
+    y0 = a0 + a1 + a2 + a3
+    y1 = (a0 - a2) - j (a1 - a3)
+    y2 = (a0 + a2) - (a1 + a3)
+    y3 = (a0 - a2) + j (a1 - a3)                            where -j (u + jv) = v - ju
+
+    leg 0:      out0 = sat16(rsh(y0, S_s))                  per component
+    legs 1..3:  m = j mod 2^(9-2s);  e = (k * m * 4^s) mod 2048
+                r = e[8:0];  q = e[10:9]
+                P = y_k * T(r)                              exact complex product
+                R = P turned by (-j)^q:  q = 0 (Pr, Pi), 1 (Pi, -Pr), 2 (-Pr, -Pi), 3 (-Pi, Pr)
+                out_k = sat16((R + 2^(14 + S_s)) >> (15 + S_s))    per component
+
+    x[j + k * 2^(9-2s)] = out_k
+
+    pass 5, even n:  y0 = x[n] + x[n+1];  y1 = x[n] - x[n+1];  out = sat16(rsh(y, S_5))
+
+Bin k, with k = k0 + 4 k1 + 16 k2 + 64 k3 + 256 k4 + 1024 k5 in base-4 digits and k5 one bit, ends at position
+``pos(k) = 512 k0 + 128 k1 + 32 k2 + 8 k3 + 2 k4 + k5``. The output sends the bins in natural order.
+
+Twiddle table
+~~~~~~~~~~~~~
+
+Software loads, for r = 0 to 511::
+
+    T(r) = ( roundaway(32767 cos(2 pi r / 2048)),  roundaway(-32767 sin(2 pi r / 2048)) )
+
+so that W^e = T(e[8:0]) * (-j)^e[10:9]. Entry r is written at 0x800 + 4r as {Q, I}.
+
+Accuracy
+~~~~~~~~
+
+The reference model measures the error of these rules against a floating-point chain with the same coefficients.
+For the figures, see the run record.
