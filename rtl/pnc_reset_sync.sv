@@ -1,0 +1,29 @@
+// Reset synchronizer with asynchronous assertion and release after two clk
+// edges. reset follows the two stages; reset_async also asserts straight from
+// the pin, for gating handshake outputs before any clock edge. In test mode
+// both follow the pin, so scan controls the reset directly.
+module pnc_reset_sync (
+  input  logic clk,
+  input  logic reset_n,
+  input  logic test_mode,
+  output logic reset_async,
+  output logic reset
+);
+
+  logic stage_1;
+  logic stage_2;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      stage_1 <= 1'b1;
+      stage_2 <= 1'b1;
+    end else begin
+      stage_1 <= 1'b0;
+      stage_2 <= stage_1;
+    end
+  end
+
+  assign reset = test_mode ? ~reset_n : stage_2;
+  assign reset_async = ~reset_n | reset;
+
+endmodule
