@@ -1,0 +1,23 @@
+# Repair at the slow corner and legal placement
+source flow/settings.tcl
+read_db $result_dir/scan_stitch.odb
+source flow/load_timing.tcl
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+set report [open $result_dir/placed_timing.rpt w]
+puts $report "func mode, slow corner (SS 0.63 V 100 C), ideal clocks, placement parasitics"
+puts $report "derates: [expr {100 * $ocv_derate}]% on cells and wires, [expr {100 * $macro_derate}]% on the SRAMs"
+puts $report [format "wns %.1f ps" [sta::worst_slack -max]]
+puts $report [format "tns %.1f ps" [sta::total_negative_slack -max]]
+close $report
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded >> $result_dir/placed_timing.rpt
+report_design_area
+
+write_db $result_dir/placed.odb
+write_def $result_dir/placed.def

@@ -1,0 +1,112 @@
+# Flops that become scan flops, and the scan master of each
+
+proc scan_master_name {master_name} {
+  lassign $::scan_master_map plain scan
+  if {![string match "${plain}*" $master_name]} {
+    return ""
+  }
+  return [string map [list $plain $scan] $master_name]
+}
+
+# Reset synchronizers stay out of the chains
+proc is_scan_candidate {name master_name} {
+  if {[scan_master_name $master_name] eq ""} {
+    return 0
+  }
+  return [expr {!([regexp -nocase -- $::reset_sync_pattern $name] && [regexp -nocase -- $::sync_pattern $name])}]
+}
+
+proc scan_candidates {block} {
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[is_scan_candidate [$inst getName] [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc master_area {master} {
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+proc parent_name {name} {
+  return [join [lrange [split $name "./"] 0 end-1] .]
+}
+
+proc single_input_cell {inst} {
+  set inputs 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1 && ![[$inst getMaster] isSequential]}]
+}
+
+# Cell that drives a net, looking through buffers and inverters
+proc net_source {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![single_input_cell $inst]} {
+      return $inst
+    }
+    set next "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set next [$iterm getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Synchronizer first stages, each with the stage it feeds: a flop of a
+# synchronizer whose data comes from outside it
+proc synchronizer_pairs {block flops} {
+  set pairs [dict create]
+  foreach flop $flops {
+    set parent [parent_name [$flop getName]]
+    if {![regexp -nocase -- $::sync_pattern $parent] || [regexp -nocase -- $::reset_sync_pattern $parent]} {
+      continue
+    }
+    set source [net_source [[$flop findITerm D] getNet]]
+    if {$source ne "" && [parent_name [$source getName]] eq $parent} {
+      continue
+    }
+    set nets [list [[$flop findITerm QN] getNet]]
+    while {[llength $nets] && ![dict exists $pairs $flop]} {
+      set nets [lassign $nets net]
+      foreach load [$net getITerms] {
+        set sink [$load getInst]
+        if {![$load isInputSignal]} {
+          continue
+        }
+        if {[[$load getMTerm] getName] eq "D" && $sink in $flops && [parent_name [$sink getName]] eq $parent} {
+          dict set pairs $flop $sink
+          break
+        }
+        if {[single_input_cell $sink]} {
+          foreach iterm [$sink getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+              lappend nets [$iterm getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $pairs
+}
