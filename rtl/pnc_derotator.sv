@@ -1,7 +1,8 @@
 // Derotator: multiplies FFT_PAR samples a cycle by the conjugates of their phasors and
-// rounds the products back to 16 bits with saturation. Each product takes two stages (byte
-// partial products, then the sum with the rounding term) and a third stage saturates. The
-// outputs pair lane w of the low half with lane w of the high half into load word w.
+// rounds the products back to 16 bits with saturation. Each complex product takes two stages
+// (Booth rows compressed to carry-save form, then their sum with the rounding term) and a third
+// stage saturates. The outputs pair lane w of the low half with lane w of the high half into
+// load word w.
 module pnc_derotator #(
   parameter int FFT_PAR = 4
 ) (
@@ -20,22 +21,20 @@ module pnc_derotator #(
 
   localparam int LANES = FFT_PAR / 2;
 
-  logic                clk_gated;
-  logic                partial_valid;
-  logic                sum_valid;
-  logic [31:0]         sample [FFT_PAR];
-  logic [31:0]         phasor [FFT_PAR];
-  logic signed [23:0]  partial [FFT_PAR][8];
-  logic signed [33:0]  partial_wide [FFT_PAR][8];
-  logic signed [33:0]  sum_real [FFT_PAR];
-  logic signed [33:0]  sum_imag [FFT_PAR];
-  logic [FFT_PAR-1:0]  real_in_range;
-  logic [FFT_PAR-1:0]  imag_in_range;
-  logic [31:0]         rounded [FFT_PAR];
+  logic               clk_gated;
+  logic               carry_save_valid;
+  logic               sum_valid;
+  logic [31:0]        sample [FFT_PAR];
+  logic [31:0]        phasor [FFT_PAR];
+  logic signed [32:0] sum_real [FFT_PAR];
+  logic signed [32:0] sum_imag [FFT_PAR];
+  logic [FFT_PAR-1:0] real_in_range;
+  logic [FFT_PAR-1:0] imag_in_range;
+  logic [31:0]        rounded [FFT_PAR];
 
   pnc_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (in_valid | partial_valid | sum_valid | reset),
+    .enable      (in_valid | carry_save_valid | sum_valid | reset),
     .test_enable (scan_en),
     .clk_gated   (clk_gated)
   );
@@ -50,43 +49,29 @@ module pnc_derotator #(
     end
   end
 
-  // Stage 1: x times f, f split into a signed high byte and an unsigned low byte
-  always_ff @(posedge clk_gated) begin
-    for (int l = 0; l < FFT_PAR; l++) begin
-      partial[l][0] <= $signed(sample[l][15:0]) * $signed(phasor[l][15:8]);
-      partial[l][1] <= $signed(sample[l][15:0]) * $signed({1'b0, phasor[l][7:0]});
-      partial[l][2] <= $signed(sample[l][31:16]) * $signed(phasor[l][31:24]);
-      partial[l][3] <= $signed(sample[l][31:16]) * $signed({1'b0, phasor[l][23:16]});
-      partial[l][4] <= $signed(sample[l][31:16]) * $signed(phasor[l][15:8]);
-      partial[l][5] <= $signed(sample[l][31:16]) * $signed({1'b0, phasor[l][7:0]});
-      partial[l][6] <= $signed(sample[l][15:0]) * $signed(phasor[l][31:24]);
-      partial[l][7] <= $signed(sample[l][15:0]) * $signed({1'b0, phasor[l][23:16]});
-    end
-  end
-
-  // Stage 2: yr = xr fr + xi fi, yi = xi fr - xr fi, plus 2^14 for rounding
-  always_comb begin
-    for (int l = 0; l < FFT_PAR; l++) begin
-      for (int k = 0; k < 8; k++) begin
-        partial_wide[l][k] = 34'(partial[l][k]);
-      end
-    end
-  end
-
-  always_ff @(posedge clk_gated) begin
-    for (int l = 0; l < FFT_PAR; l++) begin
-      sum_real[l] <= (partial_wide[l][0] <<< 8) + partial_wide[l][1] + (partial_wide[l][2] <<< 8) + partial_wide[l][3] + 34'sd16384;
-      sum_imag[l] <= (partial_wide[l][4] <<< 8) + partial_wide[l][5] - (partial_wide[l][6] <<< 8) - partial_wide[l][7] + 34'sd16384;
-    end
+  // Stages 1 and 2: yr = xr fr + xi fi, yi = xi fr - xr fi, plus 2^14 for rounding
+  for (genvar l = 0; l < FFT_PAR; l++) begin : g_lane
+    pnc_complex_multiply #(
+      .CONJUGATE (1'b1),
+      .ADDEND    (33'd16384)
+    ) u_multiply (
+      .clk               (clk_gated),
+      .multiplicand_real (sample[l][15:0]),
+      .multiplicand_imag (sample[l][31:16]),
+      .multiplier_real   (phasor[l][15:0]),
+      .multiplier_imag   (phasor[l][31:16]),
+      .product_real      (sum_real[l]),
+      .product_imag      (sum_imag[l])
+    );
   end
 
   // Stage 3: shift by 15 and saturate
   always_comb begin
     for (int l = 0; l < FFT_PAR; l++) begin
-      real_in_range[l] = (&sum_real[l][33:30]) | ~(|sum_real[l][33:30]);
-      imag_in_range[l] = (&sum_imag[l][33:30]) | ~(|sum_imag[l][33:30]);
-      rounded[l][15:0] = real_in_range[l] ? sum_real[l][30:15] : {sum_real[l][33], {15{~sum_real[l][33]}}};
-      rounded[l][31:16] = imag_in_range[l] ? sum_imag[l][30:15] : {sum_imag[l][33], {15{~sum_imag[l][33]}}};
+      real_in_range[l] = (&sum_real[l][32:30]) | ~(|sum_real[l][32:30]);
+      imag_in_range[l] = (&sum_imag[l][32:30]) | ~(|sum_imag[l][32:30]);
+      rounded[l][15:0] = real_in_range[l] ? sum_real[l][30:15] : {sum_real[l][32], {15{~sum_real[l][32]}}};
+      rounded[l][31:16] = imag_in_range[l] ? sum_imag[l][30:15] : {sum_imag[l][32], {15{~sum_imag[l][32]}}};
     end
   end
 
@@ -100,13 +85,13 @@ module pnc_derotator #(
   // Valids and saturation
   always_ff @(posedge clk) begin
     if (reset) begin
-      partial_valid <= 1'b0;
+      carry_save_valid <= 1'b0;
       sum_valid <= 1'b0;
       load_valid <= 1'b0;
       sat_event <= 1'b0;
     end else begin
-      partial_valid <= in_valid;
-      sum_valid <= partial_valid;
+      carry_save_valid <= in_valid;
+      sum_valid <= carry_save_valid;
       load_valid <= sum_valid;
       sat_event <= sum_valid & ~(&real_in_range & &imag_in_range);
     end

@@ -63,10 +63,8 @@ module pnc_trajectory (
   logic signed [15:0]  e_imag;
   logic signed [15:0]  c_real;
   logic signed [15:0]  c_imag;
-  logic signed [23:0]  partial [8];
-  logic signed [33:0]  partial_wide [8];
-  logic signed [33:0]  product_real;
-  logic signed [33:0]  product_imag;
+  logic signed [32:0]  product_real;
+  logic signed [32:0]  product_imag;
   logic signed [35:0]  initial_real;
   logic signed [35:0]  initial_imag;
   logic signed [35:0]  sum_real;
@@ -274,29 +272,19 @@ module pnc_trajectory (
     c_imag <= table_coefficient[31:16];
   end
 
-  // Stage 3: partial products, E split into a signed high byte and an unsigned low byte
-  always_ff @(posedge clk_gated) begin
-    partial[0] <= c_real * $signed(e_real[15:8]);
-    partial[1] <= c_real * $signed({1'b0, e_real[7:0]});
-    partial[2] <= c_imag * $signed(e_imag[15:8]);
-    partial[3] <= c_imag * $signed({1'b0, e_imag[7:0]});
-    partial[4] <= c_real * $signed(e_imag[15:8]);
-    partial[5] <= c_real * $signed({1'b0, e_imag[7:0]});
-    partial[6] <= c_imag * $signed(e_real[15:8]);
-    partial[7] <= c_imag * $signed({1'b0, e_real[7:0]});
-  end
-
-  // Stage 4: complex product
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      partial_wide[k] = 34'(partial[k]);
-    end
-  end
-
-  always_ff @(posedge clk_gated) begin
-    product_real <= (partial_wide[0] <<< 8) + partial_wide[1] - (partial_wide[2] <<< 8) - partial_wide[3];
-    product_imag <= (partial_wide[4] <<< 8) + partial_wide[5] + (partial_wide[6] <<< 8) + partial_wide[7];
-  end
+  // Stages 3 and 4: complex product
+  pnc_complex_multiply #(
+    .CONJUGATE (1'b0),
+    .ADDEND    (33'd0)
+  ) u_multiply (
+    .clk               (clk_gated),
+    .multiplicand_real (c_real),
+    .multiplicand_imag (c_imag),
+    .multiplier_real   (e_real),
+    .multiplier_imag   (e_imag),
+    .product_real      (product_real),
+    .product_imag      (product_imag)
+  );
 
   // Stage 5: accumulate onto c0 * 32768 + 16384, the rounding term
   assign base_coefficient = stage_bridge[3] ? bridge_coefficient[31:0] : coefficient[31:0];

@@ -6,8 +6,8 @@ out=$root/build/front
 verilator=${VERILATOR:-verilator}
 jobs=${JOBS:-4}
 cases="stream pairing errors resets fullscale"
-rtl="rtl/pnc_front.sv rtl/pnc_sample_fifo.sv rtl/pnc_sample_store.sv rtl/pnc_est_queue.sv rtl/pnc_trajectory.sv
-     rtl/pnc_interp.sv rtl/pnc_derotator.sv rtl/pnc_sync.sv rtl/pnc_clock_gate.sv rtl/pnc_sram_256x256.sv"
+rtl="rtl/pnc_front.sv rtl/pnc_sample_fifo.sv rtl/pnc_sample_store.sv rtl/pnc_est_queue.sv rtl/pnc_complex_multiply.sv
+     rtl/pnc_trajectory.sv rtl/pnc_interp.sv rtl/pnc_derotator.sv rtl/pnc_sync.sv rtl/pnc_clock_gate.sv rtl/pnc_sram_256x256.sv"
 models="tb/models/fakeram7_256x256.v tb/models/asap7_lvt_cells.v
         $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 cd "$root"
