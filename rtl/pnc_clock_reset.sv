@@ -23,14 +23,13 @@ module pnc_clock_reset (
 );
 
   logic early_reset;
-  logic lite_hold_n;
-  logic core_hold_n;
   logic clk_divided;
 
   // Early reset
   pnc_reset_sync u_reset_early (
     .clk         (clk),
     .reset_n     (rst_n),
+    .hold        (1'b0),
     .test_mode   (test_mode),
     .reset_async (),
     .reset       (early_reset)
@@ -58,13 +57,12 @@ module pnc_clock_reset (
     .clk_out (fe_clk_muxed)
   );
 
-  // Lite and core resets
-  assign lite_hold_n = rst_n & ~early_reset;
-  assign core_hold_n = rst_n & ~lite_reset;
-
+  // Lite and core resets. The pin sets every stage at once; each release waits
+  // for the earlier domain's reset through the first stage's data input.
   pnc_reset_sync u_reset_lite (
     .clk         (lite_clk),
-    .reset_n     (lite_hold_n),
+    .reset_n     (rst_n),
+    .hold        (early_reset),
     .test_mode   (test_mode),
     .reset_async (lite_reset_async),
     .reset       (lite_reset)
@@ -72,7 +70,8 @@ module pnc_clock_reset (
 
   pnc_reset_sync u_reset_core (
     .clk         (clk),
-    .reset_n     (core_hold_n),
+    .reset_n     (rst_n),
+    .hold        (lite_reset),
     .test_mode   (test_mode),
     .reset_async (reset_async),
     .reset       (reset)
@@ -82,6 +81,7 @@ module pnc_clock_reset (
   pnc_reset_sync u_reset_fe (
     .clk         (fe_clk_muxed),
     .reset_n     (fe_rst_n),
+    .hold        (1'b0),
     .test_mode   (test_mode),
     .reset_async (fe_reset_async),
     .reset       (fe_reset)

@@ -1,10 +1,12 @@
-// Reset synchronizer with asynchronous assertion and release after two clk
-// edges. reset follows the two stages; reset_async also asserts straight from
-// the pin, for gating handshake outputs before any clock edge. In test mode
-// both follow the pin, so scan controls the reset directly.
+// Reset synchronizer with asynchronous assertion from the pin and release two
+// clk edges after hold falls. hold chains a later domain's release behind an
+// earlier one, and is tied low for a first stage. reset_async also asserts
+// straight from the pin, for gating handshake outputs before any clock edge.
+// In test mode both follow the pin, so scan controls the reset directly.
 module pnc_reset_sync (
   input  logic clk,
   input  logic reset_n,
+  input  logic hold,
   input  logic test_mode,
   output logic reset_async,
   output logic reset
@@ -18,7 +20,7 @@ module pnc_reset_sync (
       stage_1 <= 1'b1;
       stage_2 <= 1'b1;
     end else begin
-      stage_1 <= 1'b0;
+      stage_1 <= hold;
       stage_2 <= stage_1;
     end
   end

@@ -320,7 +320,7 @@ module pnc_control_tb;
     if (reset) begin
       stub_serving = 1'b0;
       tw_ack <= #(DRIVE) 1'b0;
-    end else if (tw_req !== tw_ack) begin
+    end else if (reset === 1'b0 && tw_req !== tw_ack) begin
       if (!stub_serving) begin
         stub_serving = 1'b1;
         stub_countdown = $urandom_range(0, 5);
