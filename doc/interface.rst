@@ -325,7 +325,7 @@ in reset.
      - The ``fe_clk`` domain and both sides of the sample FIFO. The symbol being stored is discarded without a
        flag. Waiting symbols, estimates, registers and the output go on
      - 8 ``fe_clk`` cycles, with ``fe_clk`` running
-     - ``s_axis_tready`` rises within 4 ``fe_clk`` cycles after ``fe_rst_n`` rises
+     - ``s_axis_tready`` rises within 5 ``fe_clk`` cycles after ``fe_rst_n`` rises
    * - Both
      - All of the above
      - Each its own length, with any overlap and either release order
