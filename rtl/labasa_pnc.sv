@@ -168,6 +168,7 @@ module labasa_pnc #(
     .clk                  (clk),
     .reset                (reset),
     .reset_async          (reset_async),
+    .rst_n                (rst_n),
     .fe_clk               (fe_clk_muxed),
     .fe_reset             (fe_reset),
     .fe_reset_async       (fe_reset_async),

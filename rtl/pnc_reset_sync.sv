@@ -14,6 +14,8 @@ module pnc_reset_sync (
 
   logic stage_1;
   logic stage_2;
+  logic pin_reset;
+  logic test_mode_n;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -25,7 +27,19 @@ module pnc_reset_sync (
     end
   end
 
-  assign reset = test_mode ? ~reset_n : stage_2;
-  assign reset_async = ~reset_n | reset;
+  // Test bypass as one kit cell. Written as a mux, synthesis built hazard-free logic that
+  // joined the pin and stage_2 into paths that cross domains.
+  assign pin_reset = ~reset_n;
+  assign test_mode_n = ~test_mode;
+
+  AO22x2_ASAP7_75t_L u_bypass (
+    .A1 (pin_reset),
+    .A2 (test_mode),
+    .B1 (stage_2),
+    .B2 (test_mode_n),
+    .Y  (reset)
+  );
+
+  assign reset_async = pin_reset | reset;
 
 endmodule

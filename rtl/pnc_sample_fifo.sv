@@ -8,7 +8,7 @@ module pnc_sample_fifo (
   input  logic        fe_reset_async,
   input  logic        clk,
   input  logic        reset,
-  input  logic        reset_async,
+  input  logic        rst_n,
   input  logic [31:0] s_axis_tdata,
   input  logic [7:0]  s_axis_tuser,
   input  logic        s_axis_tlast,
@@ -102,9 +102,9 @@ module pnc_sample_fifo (
     end
   end
 
-  // Either raw reset drops tready at once, before the synchronized resets reach the register.
+  // Either reset pin drops tready at once, before the synchronized resets reach the register.
   // The rise still comes from the register, so it stays on an fe_clk edge.
-  assign s_axis_tready = write_ready & ~fe_reset_async & ~reset_async;
+  assign s_axis_tready = write_ready & ~fe_reset_async & rst_n;
 
   // Read side
   assign read_reset = reset | fe_reset_core;

@@ -83,6 +83,7 @@ module pnc_front_tb;
     .clk                  (clk),
     .reset                (reset),
     .reset_async          (core_raw),
+    .rst_n                (~core_raw),
     .fe_clk               (fe_clk),
     .fe_reset             (fe_reset),
     .fe_reset_async       (fe_raw),

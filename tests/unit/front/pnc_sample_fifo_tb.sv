@@ -58,7 +58,7 @@ module pnc_sample_fifo_tb;
     .fe_reset_async (fe_raw),
     .clk            (clk),
     .reset          (reset),
-    .reset_async    (core_raw | reset),
+    .rst_n          (~core_raw),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tuser   (s_axis_tuser),
     .s_axis_tlast   (s_axis_tlast),
