@@ -107,3 +107,22 @@ equiv-placed: build/eq/placed.v
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) equiv EQ_NETLIST=build/eq/placed.v EQ_DIR=build/eq/placed
 
 .PHONY: synth synth-sizes equiv equiv-placed
+
+# The top-level bench in the four-state simulator, every run of design.json
+BENCH_DIR ?= build/bench_sim
+
+sim-bench:
+	mkdir -p $(BENCH_DIR)
+	$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $(BENCH_DIR)/files.f
+	printf '%s\n' '-f tb/kit_cells.f' tb/pnc_tb.sv >> $(BENCH_DIR)/files.f
+	$(PYTHON) -c "import json; print('\n'.join(a.replace('+', '', 1).replace(' +', ',') for a in json.load(open('design.json'))['bench']['plusargs']))" > $(BENCH_DIR)/runs.txt
+	status=0; \
+	for run in $$(cat $(BENCH_DIR)/runs.txt); do \
+	  plusargs=$$(echo "+$$run" | sed 's/,/ +/g'); \
+	  $(call sim_run,$(BENCH_DIR)/files.f,pnc_tb,1,$$plusargs +period_ns=0.909) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  if [ "$$(grep -v '^$$' $(BENCH_DIR)/$$run.log | tail -n 1)" = "BENCH PASS" ]; then echo "pass $$run"; \
+	  else echo "FAIL $$run"; tail -n 5 $(BENCH_DIR)/$$run.log; status=1; fi; \
+	done; \
+	exit $$status
+
+.PHONY: sim-bench
