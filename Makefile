@@ -1,0 +1,53 @@
+# labasa_pnc: model, benches, synthesis, layout and checks
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/labasa_pnc.toml
+
+include tools/tools.mk
+include flow/flow.mk
+include signoff/signoff.mk
+include tests/unit/control/control.mk
+include tests/unit/fft/fft.mk
+
+.PHONY: ci cases check-cases check-model unit unit-front bench early clean
+
+# Model and vectors
+cases:
+	$(PYTHON) model/make_cases.py
+
+check-cases:
+	$(PYTHON) model/make_cases.py --check
+
+check-model: check-cases
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/check_layout.py
+
+# Unit benches
+unit-front:
+	JOBS=$(THREADS) tests/unit/front/run_front.sh
+
+unit: unit-control unit-fft unit-front
+
+# Top-level bench, coverage and mutants through sign-off's function group
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
+
+# Constraints and taps on the placed layout
+early: $(PNR_RESULTS)/placed.def
+	$(SIGNOFF) run $(CONFIG) --early $(PNR_RESULTS)/placed.def -j $(THREADS) --out build/signoff/early
+
+# What every landing must pass
+ci: check-model test-seven-layer bench sim-bench place check-floorplan equiv-placed early
+
+clean:
+	rm -rf build/*
+
+# The DEF comes with the placed database
+$(PNR_RESULTS)/placed.def: $(PNR_RESULTS)/placed.odb ;
