@@ -69,43 +69,50 @@ not reset and is loaded once after power-up, before ENABLE is first set.
 Power
 -----
 
-The block has one supply, VDD at 0.7 V typical, and VSS. Its supply pins are the M7 straps, 0.544 um wide, VDD and
-VSS alternating at 1.28 um. The modem feeds each instance from bumps of its own:
+The block has one supply, VDD at 0.7 V typical, and VSS. Its supply pins are the M7 straps, 0.544 um wide, with
+each rail's straps 50/7 = 7.143 um apart and VDD and VSS alternating every 3.571 um. The modem feeds each instance
+from bumps of its own:
 
-* VDD bumps on a 50 um square lattice, with one at the centre of the block's die.
-* VSS bumps on the same lattice, offset by 25 um in x and in y.
+* VDD bumps on a 50 um square lattice, with one at (11.5, 3.5) um from the die's lower-left corner. That gives 24
+  VDD bumps.
+* VSS bumps on the same lattice, offset by 25 um in x and in y. That gives 20 VSS bumps.
 * Each bump's pad, in the modem's layers above the block, connects to all M7 straps of its rail within a 16 um
-  square centred on the bump.
+  square centred on the bump, which are three straps.
 
-The modem places each instance with the centre of its die on a VDD bump site. For the static IR analysis, the
-sources of each rail are the points where its M7 straps cross its M6 straps inside each bump's 16 um square. The
-drop limit of 2.5% per rail belongs to the block alone, with 10 mW per 256x256 macro and 4 mW per 256x64 macro.
-A different bump map needs a new IR run.
+The modem places each instance so that these sites fall on its bump lattice. The layout flow chooses the origin
+for the die and lists every bump, so a new outline moves it. For the static IR analysis, the sources of each rail
+are the three M7 straps under each of its pads, each fed at the bump's y. The drop limit of 2.5% per rail belongs
+to the block alone, with 10 mW per 256x256 macro and 4 mW per 256x64 macro. A different bump map needs a new IR
+run.
 
 Pins
 ----
 
 Signal pins are on M4 on the west and east edges and on M5 on the south edge. The north edge has none. Positions
-are for the estimated die (260.9 x 173.9 um) and move with the outline that the first synthesis fixes.
+are on the die of the first placement, 272.754 x 181.710 um, from its lower-left corner. The outline is fixed at
+RTL freeze.
 
 .. list-table::
    :header-rows: 1
    :widths: 10 60 30
 
    * - Edge
-     - Ports, in order
+     - Ports
      - Position
    * - West
-     - ``s_axis_tready``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``, ``s_axis_tdata`` from the north,
-       then ``est_ready``, ``est_valid``, ``est_last``, ``est_long_cp``, ``est_symbol``, ``est_data``
-     - y 86 down to 2 um, below the north row of macros
+     - ``s_axis_*`` and ``est_*``
+     - y 2.2 to 93.5 um, below the north row of macros
    * - East
-     - ``m_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``, ``m_axis_tdata``
-     - y 44 to 128 um, facing the FFT
+     - ``m_axis_*``
+     - y 46.2 to 135.5 um, facing the FFT
    * - South
-     - ``fe_clk``, ``fe_rst_n``, then the test ports (``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``), the
-       AXI4-Lite ports and ``irq``, then ``rst_n``, ``lite_phase`` and ``clk``
-     - x 2 to 92 um, west of the twiddle macros
+     - ``fe_clk``, then the AXI4-Lite ports, ``irq``, ``rst_n``, ``fe_rst_n``, ``lite_phase`` and the test
+       ports (``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``), then ``clk``
+     - ``fe_clk`` at x 5.1 um, ``clk`` at x 99.5 um, the others in x 8.2 to 93.5 um, west of the twiddle
+       macros
+
+Within each range the pin placer sets the order, so the pins of one bus need not be adjacent. The scan ports keep
+chain order, each ``scan_in`` beside its ``scan_out``.
 
 Test
 ----

@@ -256,9 +256,9 @@ TWIDDLE    [31:0]  ENTRY        RW     Twiddle entry r, I in [15:0] and Q in [31
 ========== ======= ============ ====== ============================================================================
 
 The STATUS flags are kept on ``clk`` and read as levels. Writing 1 to a flag clears it and writing 0 leaves it.
-An event that sets a flag lasts at least two ``clk`` cycles or is held, so none is lost between the two clocks.
-``irq`` is high while any flag of STATUS[5:1] is set together with its enable in IRQ_EN, through one register
-on ``lite_clk``.
+An event of a single ``clk`` cycle sets its flag, which then holds until cleared, so none is lost between the two
+clocks. ``irq`` is high while any flag of STATUS[5:1] is set together with its enable in IRQ_EN, through one
+register on ``lite_clk``.
 
 Twiddle window
 ~~~~~~~~~~~~~~
@@ -267,7 +267,7 @@ The twiddle store keeps 256 words of two entries, word w holding entry w in [31:
 in three copies that are always written together. Software loads word w by writing entry w and then entry
 w + 256:
 
-* A write of entry r < 256 goes to a holding register only and is always answered OKAY.
+* A write of entry r < 256 goes to a holding register only and is answered OKAY, also while BUSY.
 * A write of entry r >= 256 writes {wdata, holding register} to word r - 256 of all three copies.
 * A read of entry r returns entry r from the store, not the holding register.
 
@@ -293,8 +293,7 @@ Write of a twiddle entry                                    OKAY or    See Twidd
 Any write with ``s_axil_wstrb`` other than 4'hF             SLVERR     None
 Read of a register or of a twiddle entry when not BUSY      OKAY       Data
 Read of a twiddle entry while BUSY                          SLVERR     Read data 0
-Address with bits [1:0] not zero, or unmapped               SLVERR     None, read data 0
-(0x024 to 0x7FC)
+Unmapped (0x024 to 0x7FC), or address bits [1:0] not 0      SLVERR     None, read data 0
 =========================================================== ========== ==========================================
 
 Resets
@@ -331,12 +330,12 @@ in reset.
      - Each its own length, with any overlap and either release order
      - As for each alone. ``s_axis_tready`` follows the later release
 
-During ``rst_n`` the block lowers ``s_axis_tready`` within 3 ``fe_clk`` cycles. Samples accepted in between
-are discarded with the rest of the FIFO. If ``fe_clk`` stops, the FIFO's ``fe_clk`` side stays in reset until
-``fe_clk`` runs again, and ``s_axis_tready`` stays low meanwhile. After either reset the sample stream is dropped
-up to and including the first ``s_axis_tlast``, and symbol numbers pair the symbols and estimates that follow.
-A symbol being sent when ``rst_n`` falls is cut off without ``m_axis_tlast``. ``test_mode`` = 1 bypasses the
-reset synchronizers, so each reset then acts directly from its pin.
+Either reset pin lowers ``s_axis_tready`` at once, without waiting for a clock edge, and the samples in the FIFO
+are discarded. If ``fe_clk`` stops, the FIFO's ``fe_clk`` side stays in reset until ``fe_clk`` runs again, and
+``s_axis_tready`` stays low meanwhile. After either reset the sample stream is dropped up to and including the
+first ``s_axis_tlast``, and symbol numbers pair the symbols and estimates that follow. A symbol being sent when
+``rst_n`` falls is cut off without ``m_axis_tlast``. ``test_mode`` = 1 bypasses the reset synchronizers, so each
+reset then acts directly from its pin.
 
 Where requests meet
 -------------------
@@ -474,5 +473,13 @@ so that W^e = T(e[8:0]) * (-j)^e[10:9]. Entry r is written at 0x800 + 4r as {Q, 
 Accuracy
 ~~~~~~~~
 
-The reference model measures the error of these rules against a floating-point chain with the same coefficients.
-For the figures, see the run record.
+``model/accuracy.py`` measures the error of these rules against a floating-point chain with the same
+coefficients, interpolation and transform, on the ``base`` vectors (eight QPSK symbols). The error comes almost
+entirely from the FFT's rounding. The reference model's notes (section Accuracy) give the full table.
+
+=============== ================================= ==================
+SCALE           Bins against floating point       Largest bin error
+=============== ================================= ==================
+0x6AA (reset)   40.0 dB SNR                       1.6 LSB
+0x5A9           50.1 dB SNR                       3.2 LSB
+=============== ================================= ==================

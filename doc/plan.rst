@@ -5,8 +5,8 @@ Labasa-PNC removes the phase noise of one 200 MHz FR2 carrier in the time domain
 trajectory from the pilot estimator's five coefficients, derotates the symbol's 2,048 samples by the conjugate of
 that trajectory, and transforms the corrected symbol with a 2,048-point FFT for the equalizer. The modem carries
 four identical instances, one per carrier. We build it as one flat hardened block, ``labasa_pnc``, on ASAP7 with
-seven metal layers (M1 to M7) at 1.1 GHz, with about 50,000 cells (estimate) and 14 SRAM macros. There are no
-partitions, because the FFT crossbar is best optimized without a boundary through it.
+seven metal layers (M1 to M7) at 1.1 GHz, with 53,188 cells at synthesis (about 50,000 planned) and 14 SRAM
+macros. There are no partitions, because the FFT crossbar is best optimized without a boundary through it.
 
 The ports, registers and arithmetic are specified in the interface specification, and what the modem must
 provide in the integration notes. Figures marked (estimate) rest on an assumption that a later run replaces, and
@@ -42,11 +42,13 @@ Samples move west to east through the block. Each unit is one module in its own 
      - ``pnc_trajectory``
      - clk
      - Five-tap inverse DFT giving the coarse phasors p(0) to p(63) at samples 32i, and p(64) from the bridge
-       estimate
+       estimate. p(63) and p(64) come first, and the others follow in the interpolator's order through an
+       eight-point FIFO
    * - Interpolator
      - ``pnc_interp``
      - clk
-     - Linear interpolation, 32 samples a segment, and the bridge segment over 32 + N_CP samples
+     - Linear interpolation, 32 samples a segment, and the bridge segment over 32 + N_CP (or N_CP_LONG)
+       samples
    * - Derotator
      - ``pnc_derotator``
      - clk
@@ -73,10 +75,11 @@ Samples move west to east through the block. Each unit is one module in its own 
      -
      - Each clock cell, synchronizer and macro sits behind one of these
 
-P is the FFT parallelism (parameter ``FFT_PAR``) in samples a cycle. The RTL is written for 4 and 8, and both are
-counted at the first synthesis. P is then fixed at the one nearer 50,000 cells. P = 2 is left out, because its
-latency of about 7,500 cycles misses the 6,000 allowed and its read-to-write pipeline would pass 10 cycles. The
-figures below are for P = 4.
+P is the FFT parallelism (parameter ``FFT_PAR``) in samples a cycle. The RTL is written for 4 and 8. The first
+synthesis gave 53,188 cells at P = 4 and 79,716 at P = 8, so P is fixed at 4, the one nearer 50,000 (run record,
+First synthesis and the choice of FFT_PAR). P = 2 is left out, because its latency of about 7,500 cycles misses
+the 6,000 allowed and its read-to-write pipeline would pass 10 cycles. The figures below are for P = 4, with P = 8
+beside them where they differ.
 
 Symbol schedule
 ---------------
@@ -85,23 +88,38 @@ Symbol m starts when it is completely stored, it is paired with its estimate and
 carries ``est_last``), ENABLE is set, the previous transform has finished its last pass, and no twiddle access is
 in progress.
 
-================================================================= ==================
-Step                                                              Cycles at P = 4
-================================================================= ==================
-Trajectory, 65 points of four products by one complex multiplier  about 270
-Load: read the store, interpolate, derotate, write the free set   512
-Passes: five radix-4 and one radix-2, each 512 plus a drain of    at most 3,132
-at most 10
-Output, two bins a beat                                           1,024
-================================================================= ==================
+At the start the front takes the estimate and begins the trajectory. It computes p(63) and p(64) first, because
+the step of the bridge segment needs a serial divide and multiply, and then the other points in the order in
+which the interpolator uses them. One complex multiplier takes four cycles a point, and an eight-point FIFO
+between the trajectory and the interpolator holds the trajectory back when the load has not caught up. The
+store read starts a fixed 64 cycles after the start, so that the points are always there before the load,
+which has no back-pressure, needs them. Cycles are counted from the start pulse (``symbol_start``):
 
-From the acceptance of the estimate of m + 1 to the first bin of m, the block needs 270 + 512 + 3,132 plus a few
-cycles of read latency, about 3,920 cycles against the 6,000 allowed (estimate for the trajectory). Symbol m's
-result ends in the set it was loaded into, because there are six passes. While m is sent from that set, the
-trajectory and load of m + 1 (782 cycles) run into the other set and hide under the 1,024 output cycles. Pass 0
-of m + 1 writes the set that m is read from, so it waits for m's last beat. One symbol thus takes 3,132 + 1,024 =
-4,156 cycles when symbols queue up, and 4,938 when they arrive one at a time, against the 9,800 of one symbol
-period. At P = 8 the load takes 256 cycles and the passes 1,596, so the latency falls to about 2,130 cycles.
+========================================================= ========== ==========
+Step                                                      P = 4      P = 8
+========================================================= ========== ==========
+Store read begins                                         64         64
+First load beat                                           78         78
+Last load beat                                            589        333
+Six passes of 522 (P = 8: 266) cycles, drains included    3,132      1,596
+First load beat to first bin                              3,652      1,860
+Output, two bins a beat                                   1,024      1,024
+========================================================= ========== ==========
+
+Each load beat reads the store, interpolates, derotates and writes P samples into the free set. A pass takes 512
+cycles at P = 4 (256 at P = 8) and a drain of 10. From the first load beat, the load takes 512 cycles and the
+passes 3,132, and 8 cycles go to the hand-overs between load, passes and output, which makes 3,652. From the
+acceptance of the estimate of m + 1 to the first bin of m, test=latency measures 3,734 cycles against the 6,000
+allowed (``FIGURE latency_cycles``). That is the 78 + 3,652 above and 4 cycles to pair and start. At P = 8 the
+same sum gives about 1,940.
+
+Symbol m's result ends in the set it was loaded into, because there are six passes. While m is sent from that
+set, the load of m + 1 (589 cycles from its start) runs into the other set and hides under the 1,024 output
+cycles. Pass 0 of m + 1 writes the set that m is read from, so it waits for m's last beat. When symbols queue up,
+one symbol thus takes 3,132 + 8 + 1,024 = 4,164 cycles at P = 4 and 2,628 at P = 8. At the full front-end rate
+the samples are the limit instead. One sample per ``fe_clk`` cycle brings a symbol in 2,048 x 2.034 ns, about
+4,580 ``clk`` cycles, and test=workload measures 4,578 (``FIGURE symbol_cycles``), against the 9,800 of one
+symbol period.
 
 FFT store
 ---------
@@ -159,7 +177,8 @@ Word n      Set bits       Bank      Bank address
 
 The load pairs samples n and n + 256, so the derotator works on those two together. One interpolator state covers
 the samples with bit 8 clear (0 to 255, 512 to 767, 1,024 to 1,279 and 1,536 to 1,791) and the other those with
-bit 8 set. Each reloads from the coarse phasors at every 256-sample jump, and the second covers the bridge segment.
+bit 8 set. Both move to a new 32-sample segment on the same beat and start it from that segment's coarse phasor,
+and the second covers the bridge segment.
 
 Twiddles
 ~~~~~~~~
@@ -178,25 +197,32 @@ rule.
 Read-to-write pipeline
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Within a pass a word is written at most 10 cycles after it was read. The twiddle words are read with the bank
-words and travel beside the sums.
+Within a pass a word is written 9 cycles after it was read at P = 4 and 8 cycles at P = 8, against the 10
+allowed. The twiddle legs are read on the same clock edge as the banks, and their words travel beside the sums.
+Cycle 0 below ends with the edge at which the banks and the legs take the read address.
 
 ===== ===============================================================================================
 Cycle Stage
 ===== ===============================================================================================
-0     Bank and twiddle addresses registered in the macros
-1     Bank read register
-2     Read permute and butterfly sums
-3     Legs (differences turned by -j)
-4     Twiddle multiply, partial products
-5     Twiddle multiply, complex sums
-6     Scale, round and saturate
-7     Write permute into the bank write register (at P = 4 the second butterfly of the access a cycle later)
-8, 9  Bank write (9 at P = 4 for the second half of the access)
+0     Bank and twiddle addresses at the macros
+1     Bank and twiddle read registers
+2     Read permute into butterfly order and the first sums and differences (a0 + a2, a0 - a2, a1 + a3,
+      a1 - a3). Twiddle half selected and negated in 17 bits
+3     Legs y0 to y3. Twiddle turned by its quadrant, before the multiply
+4     Four real products per leg in radix-4 Booth multipliers, ending in carry-save form. Leg 0 is
+      rounded, shifted and saturated here and waits for the others
+5     Complex sums
+6     Round, shift and saturate
+7     Write permute into the bank write register
+8     Bank write at the end of the cycle. At P = 4 the single butterfly core takes the two butterflies of an
+      access a cycle apart, so the word is written at the end of cycle 9
 ===== ===============================================================================================
 
-One cycle is left spare under the limit. Passes are separated by a drain of the pipeline, so pass s + 1 never
-reads a word before pass s has written it.
+Turning the twiddle by (-j)^q before the multiply gives the same product as turning the product after it, and 17
+bits hold the negation of -32,768 exactly. Pass 5 runs its radix-2 butterflies through the same stages, with the
+legs taken straight from the first sums and differences and the twiddle forced to 2^15, which gives the radix-2
+result exactly. Passes are separated by a drain of 10 cycles, so pass s + 1 never reads a word before pass s has
+written it.
 
 Memories
 --------
@@ -207,12 +233,14 @@ write mask.
 =========================================================== ================= ================================
 Instances                                                   Macro             Holds
 =========================================================== ================= ================================
-``u_store/u_ram_0`` to ``u_ram_2``                          fakeram7_256x256  One symbol each, 8 samples a word
-``u_fft/u_bank_a0`` to ``u_bank_a3``, ``u_bank_b0`` to      fakeram_256x64    Sets A and B, two samples a word
-``u_bank_b3``
-``u_twiddle/u_leg_1`` to ``u_leg_3``                        fakeram_256x64    The 512 twiddle entries, entries
+``u_front.u_store.u_ram_0`` to ``u_ram_2``                  fakeram7_256x256  One symbol each, 8 samples a word
+``u_fft.u_bank_a0`` to ``u_bank_a3``                        fakeram_256x64    Set A, two samples a word
+``u_fft.u_bank_b0`` to ``u_bank_b3``                        fakeram_256x64    Set B, two samples a word
+``u_fft.u_twiddle.u_leg_1`` to ``u_leg_3``                  fakeram_256x64    The 512 twiddle entries, entries
                                                                               w and w + 256 in word w
 =========================================================== ================= ================================
+
+Each name is the wrapper, which holds the macro as ``u_macro``.
 
 The SRAM timing views are typical only, so a timing figure that rests on a macro path is an estimate and is
 derated by 10% at sign-off.
@@ -235,27 +263,32 @@ after release. The modem drives ``lite_phase`` from one source to all four insta
 master to it, so all instances and the master share one phase of the half-rate clock. In test mode, clock muxes
 put the lite and fe registers on clk, so scan shift has one clock.
 
-``rst_n`` is released in a chain, so that the first clk edge never samples an unreset lite register:
+``rst_n`` is released in a chain, so that the first clk edge never samples an unreset lite register. The pin sets
+every synchronizer stage at once. Each later release waits for the earlier domain's reset, which enters its
+synchronizer through the first stage's data input:
 
-======================================================== =========================== =========================
-Step                                                     Synchronizer                Done by (clk cycles after
-                                                                                     ``rst_n`` rises)
-======================================================== =========================== =========================
+======================================================== =========================== ==========================
+Step                                                     Synchronizer                clk edges after ``rst_n``
+                                                                                     rises
+======================================================== =========================== ==========================
 Early reset released, divider runs free in phase         two stages on clk           2
-Lite reset released                                      two stages on lite_clk      at most 6
-Core reset released                                      two stages on clk           at most 8
-Lite side sees the core out of reset (``core_up``)       one lite_clk register       at most 10
-AXI4-Lite readies may rise                               one lite_clk register       at most 12
-======================================================== =========================== =========================
+Lite reset released                                      two stages on lite_clk      5 or 6
+Core reset released                                      two stages on clk           7 or 8
+Lite side sees the core out of reset (``core_up``)       one lite_clk register       9 or 10
+AXI4-Lite readies may rise                               one lite_clk register       11 or 12
+======================================================== =========================== ==========================
 
-The AXI4-Lite readies stay low until ``core_up``, so no write is acknowledged while the clk side that performs it is
-still in reset. Each reset synchronizer asserts its output at once from the pin, and the handshake outputs are
-gated by those asynchronous outputs. The registers themselves use synchronous resets, because ASAP7's scan flops
-have no reset pin, and the clock gates are forced open while their domain is in reset. The minimum reset lengths in
-the interface specification (section Resets) cover these chains with margin. 16 clk cycles hold the clk domain for
-more than the 10-cycle FFT pipeline, give the lite registers eight lite_clk edges, and last 14.5 ns, which
-is more than the three fe_clk cycles (6.1 ns) that the FIFO's far side needs. Eight fe_clk cycles (16.3 ns) cover
-the fe synchronizer and the two clk stages that carry the fe reset to the read side.
+Which of the two figures applies depends on the phase of lite_clk. The testbench releases the early, lite and core
+resets at 2, 5 and 7 edges. The AXI4-Lite readies stay low until ``core_up``, so no write is acknowledged while the
+clk side that performs it is still in reset. The handshake outputs are gated by the pin and their domain's
+synchronized reset, so they close as soon as the pin falls. ``s_axis_tready`` is closed by either reset pin
+directly. The registers themselves use
+synchronous resets, because ASAP7's scan flops have no reset pin, and the clock gates are forced open while their
+domain is in reset. The minimum reset lengths in the interface specification (section Resets) cover these chains
+with margin. 16 clk cycles hold the clk domain for more than the 10-cycle FFT pipeline, give the lite registers
+eight lite_clk edges, and last 14.5 ns, which is more than the three fe_clk cycles (6.1 ns) that the FIFO's far
+side needs. Eight fe_clk cycles (16.3 ns) cover the fe synchronizer and the two clk stages that carry the fe reset
+to the read side.
 
 Floorplan
 ---------
@@ -263,48 +296,51 @@ Floorplan
 Die size
 ~~~~~~~~
 
-The die is a 3:2 rectangle (width to height). Its core, inset by four rows (1.08 um) on every side, is sized so
-that the standard cells of the scan netlist (before buffering and the tree) and the macros fill 52% of it::
+The die is a 3:2 rectangle (width to height). Its core, inset by 2.16 um (eight rows, forty sites) on every side,
+is sized so that the standard cells, counted as they will be after the scan swap, and the macros fill 52% of it.
+Each of the flops that become scan flops adds 0.0729 um2::
 
-    A_macros = 3 x 33.25 x 84 + 11 x 16.72 x 42 = 16,104 um2
-    A_core   = (A_cells + A_macros) / 0.52
-    (1.5 H - 2.16) (H - 2.16) = A_core,   W = 1.5 H
+    A_macros = 3 x 33.25 x 84 + 11 x 16.72 x 42 = 16,103.6 um2
+    A_core   = (A_cells + 0.0729 x flops + A_macros) / 0.52
+    (1.5 H - 4.32) (H - 4.32) = A_core,   W = 1.5 H
 
-With 7,000 um2 of cells (estimate) the core is 44,430 um2, the die 260.9 x 173.9 um and the core
-258.7 x 171.7 um. At 5,000 um2 the die would be 249.4 x 166.3 um and at 9,000 um2 271.8 x 181.2 um. The real cell
-area comes from the first synthesis, the run record keeps the outline, and it is frozen at RTL freeze. The
-coordinates below are for the 7,000 um2 estimate and are measured from the core's lower-left corner. The floorplan
-script computes them from the die it is given.
+The floorplan script then snaps the core to whole rows and sites. Synthesis's total of 23,750.6 um2 holds the
+macros at their Liberty area of 15,823.3 um2, so its standard cells take 7,927 um2, the figure that the floorplan
+counts. With 10,220 flops this gives a die of 272.754 x 181.710 um, a core of 268.434 x 177.390 um and
+52.03% at the floorplan (run record, First placement of the full netlist). Repair brought the standard cells to
+8,953 um2 in the same run. The outline is frozen at RTL freeze. Coordinates below are on the die, from its
+lower-left corner, and the floorplan script computes them from the die it is given.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 =================================== =========== ================ ============ ==========
-Instances                           Edge        West side x (um) Orientation  Pins face
+Instances                           Row         West side x (um) Orientation  Pins face
 =================================== =========== ================ ============ ==========
-``u_ram_0``                         north       0                R180         east
-``u_ram_1``                         north       53.3             MX           west
-``u_ram_2``                         north       86.5             R180         east
-``u_bank_a0``, ``u_bank_a2``        north       167.8, 213.3     R180         east
-``u_bank_a1``, ``u_bank_a3``        north       196.5, 242.0     MX           west
-``u_bank_b0``, ``u_bank_b2``        south       167.8, 213.3     MY           east
-``u_bank_b1``, ``u_bank_b3``        south       196.5, 242.0     R0           west
-``u_leg_1``                         south       93.7             MY           east
-``u_leg_2``                         south       122.4            R0           west
-``u_leg_3``                         south       139.1            MY           east
+``u_ram_0``                         north       2.16             R180         east
+``u_ram_1``                         north       55.46            MX           west
+``u_ram_2``                         north       88.72            R180         east
+``u_bank_a0``, ``u_bank_a2``        north       179.66, 225.13   R180         east
+``u_bank_a1``, ``u_bank_a3``        north       208.39, 253.85   MX           west
+``u_bank_b0``, ``u_bank_b2``        south       179.66, 225.13   MY           east
+``u_bank_b1``, ``u_bank_b3``        south       208.39, 253.85   R0           west
+``u_leg_1``                         south       105.46           MY           east
+``u_leg_2``                         south       134.19           R0           west
+``u_leg_3``                         south       150.93           MY           east
 =================================== =========== ================ ============ ==========
 
-The macros sit flush to their edges. ``u_ram_1`` and ``u_ram_2`` abut back to back, as do ``u_bank_a1`` and
-``u_bank_a2`` (and their set B partners) and ``u_leg_2`` and ``u_leg_3``. ``u_bank_a3`` and ``u_bank_b3`` sit flush
-to the east edge, and ``u_leg_3`` leaves a 12 um channel to the back of ``u_bank_b0``.
+The macros sit flush to the core's top or bottom edge, moved by at most one M4 track so that the clock pin lies
+on a track. ``u_ram_1`` and ``u_ram_2`` abut back to back, as do ``u_bank_a1`` and ``u_bank_a2`` (and their set B
+partners) and ``u_leg_2`` and ``u_leg_3``. ``u_bank_a3`` and ``u_bank_b3`` sit flush to the east edge, and
+``u_leg_3`` leaves a 12 um channel to the back of ``u_bank_b0``.
 
 Samples move from the west-edge pins through the FIFO into the sample store in the north-west, then through the
 trajectory, interpolator and derotator (between ``u_ram_2`` and set A) into set A or B. The butterfly, permutes and
-address generation sit in the spine between set A on the north edge and set B on the south edge (x 167.8 to 258.7,
-y 42 to 129.8). A pass carries data north to south and the next one south to north. The twiddle legs sit on the
-south edge beside the butterfly's multipliers, and the bin output at its east-edge pins. The AXI4-Lite block, the
-clk pin and the divider sit on the free south stretch west of the legs, and the FIFO and estimate queue at the
-west edge below ``u_ram_0``.
+address generation sit in the spine between set A on the north edge and set B on the south edge (x 179.7 to
+270.6, y 44.2 to 137.5). A pass carries data north to south and the next one south to north. The twiddle legs sit
+on the south edge beside the butterfly's multipliers, and the bin output at its east-edge pins. The AXI4-Lite
+block, the clk pin and the divider sit on the free south stretch west of the legs, and the FIFO and estimate queue
+at the west edge below ``u_ram_0``.
 
 A macro's clock and address pins lie at the top of its pin edge in R0. The north row is therefore flipped (MX, or
 R180 to face east), which puts each clock pin at the south end of its channel, and the south row stays R0 or MY
@@ -317,23 +353,24 @@ Channels
 ~~~~~~~~
 
 Facing macros leave a pin channel between them, and macros back to back abut. The channel must carry the pins'
-wires out on the vertical layers that the grid leaves free (M3 at 0.036 um, 78% of M5 at 0.048 um and 45% of M7
+wires out on the vertical layers that the grid leaves free (M3 at 0.036 um, 91% of M5 at 0.048 um and 80% of M7
 at 0.064 um, see Power grid):
 
 ============================ ======== ================ ===================== ==========
 Pair                         Channel  Pins to carry    Vertical tracks left  Use
 ============================ ======== ================ ===================== ==========
-Two 256x64 banks             12 um    2 x 139 = 278    about 610             45%
-``u_ram_0`` and ``u_ram_1``  20 um    2 x 523 = 1,046  about 1,020           over 100%
+Two 256x64 banks             12 um    2 x 139 = 278    about 710             39%
+``u_ram_0`` and ``u_ram_1``  20 um    2 x 523 = 1,046  about 1,190           88%
 ============================ ======== ================ ===================== ==========
 
-The 256x64 channels have ample room. The 256x256 pair cannot take all its wires down the channel, so about a third
-of them rise to M5 and M7 and run south over the macros, whose obstructions stop at M4 and leave about 770
-vertical tracks free over each. This pin escape is one of the block's known risks and the first global route
-measures it. Each macro has a halo of four rows (1.08 um). Each channel carries a partial placement blockage of
-50%, so that the clock buffer and the hold buffers of the macro inputs (the fakeram inputs need about 50 ps of hold
-at every corner) can sit near the pins. The tap script does not fill rows shorter than 14 um, so the floorplan
-script places one tap in each row segment of a 12 um channel.
+The 256x64 channels have ample room. The 256x256 pair nearly fills its channel, so some of its wires will rise
+to M5 and M7 and run south over the macros, whose obstructions stop at M4 and leave about 1,050 vertical tracks
+free over each. This pin escape is one of the block's known risks and the first global route measures it. Each
+macro has a halo of 2 um. Each of the seven channels carries a soft placement blockage, which keeps the placer's
+logic out and lets repair put buffers there, such as the clock buffer and the hold buffers of the macro inputs
+(the fakeram inputs need about 50 ps of hold at every corner). Taps are placed every 25 um, since the deck allows
+30 um from any cell to a tap, in rows cut around the halos. The early sign-off run on the first placement passed
+its tap check.
 
 Pin edges
 ~~~~~~~~~
@@ -347,22 +384,24 @@ Pin edges
      - Count
      - Layer
    * - West
-     - ``s_axis_*`` and ``est_*``, below ``u_ram_0`` (y 2 to 86)
+     - ``s_axis_*`` and ``est_*``, in y 2.2 to 93.5, below ``u_ram_0`` and its halo
      - 215
      - M4
    * - East
-     - ``m_axis_*``, along the spine (y 44 to 128)
+     - ``m_axis_*``, in y 46.2 to 135.5, along the spine
      - 75
      - M4
    * - South
-     - ``fe_clk`` and ``fe_rst_n`` at the south-west, then ``rst_n``, ``lite_phase``, ``clk`` (west of
-       ``u_leg_1``), the AXI4-Lite ports, ``irq`` and the test ports, all west of the legs
+     - ``fe_clk`` at x 5.1 in the south-west, ``clk`` at x 99.5 (6 um west of ``u_leg_1``), and the AXI4-Lite
+       ports, ``irq``, ``rst_n``, ``fe_rst_n``, ``lite_phase`` and the test ports in x 8.2 to 93.5
      - 146
      - M5
 
-The clk pin stays clear of the twiddle legs, beside the divider and the AXI4-Lite block. The supply pins are the
-M7 straps. ``checks/check_floorplan`` holds the placed design to these edges, the outline, the utilization, the
-keep-outs, the macro orientations, the chains and the routing layers.
+Within each range the pin placer chooses the order. The scan ports keep chain order, each ``scan_in`` beside its
+``scan_out``. The clk pin stays clear of the twiddle legs, beside the divider and the AXI4-Lite block. The supply
+pins are the M7 straps. ``checks/check_floorplan.tcl`` holds the placed design to these edges, the outline, the
+utilization, the keep-outs, the macro orientations, the chains and the routing layers, and it passed on the first
+placement.
 
 Power grid
 ----------
@@ -376,54 +415,48 @@ Part                                             Power         Basis
 ================================================ ============= ==========================================
 3 macros 256x256                                 30 mW         10 mW each, the specification's figure
 11 macros 256x64                                 44 mW         4 mW each, the specification's figure
-Logic, 50,000 cells at 1.1 GHz                   100 to 150 mW estimate
-Total                                            174 to 224 mW estimate
+Standard cells                                   40 mW         assumed until the workload gives activity
+Total                                            114 mW        estimate
 ================================================ ============= ==========================================
 
-We size the grid for 224 mW, that is 320 mA on each rail and 7.2 uA/um2 on average. The modem feeds the block
-from bumps on a 50 um lattice for each rail, the VSS lattice offset from the VDD one by 25 um in x and y, with a
-VDD bump at the centre of the die (the integration notes, section Power). On the estimated die that gives 15 VDD
-bumps carrying 21.3 mA each and 24 VSS bumps carrying 13.3 mA each. Each bump lands on a 16 um square that
-contacts all straps of its rail beneath it.
+The modem feeds the block from bumps on a 50 um lattice for each rail, the VSS lattice offset from the VDD one by
+25 um in x and y. ``flow/pdn.tcl`` chooses where the lattice lies on the die. Of the origins on a 0.5 um step it
+takes the one that gives the rail with fewer bumps the most, then the one that leaves the narrowest strip without
+a bump along an edge. On this die the VDD origin is (11.5, 3.5) um, which gives 24 VDD and 20 VSS bumps. The
+script writes them to ``bumps.txt``, from which ``signoff/bumps.tcl`` writes sign-off's power sources. Each bump
+lands on a 16 um square pad that contacts the M7 straps of its rail beneath it, and sign-off feeds each of those
+straps at the bump's y, three points a bump.
 
 ======== =========== ========== =================== =================== ============ =====================
 Layer    Direction   Width      Pitch of one rail   VDD to VSS offset   Tracks taken Serves
 ======== =========== ========== =================== =================== ============ =====================
 M1, M2   horizontal  0.018 um   0.54 um             0.27 um             rails        Cell rails
-M5       vertical    0.12 um    2.16 um             1.056 um            22%          Rails, macro M4 pins
-M6       horizontal  0.544 um   3.84 um             1.92 um             37%          Spreading in x
-M7       vertical    0.544 um   2.56 um             1.28 um             55%          Bump landing, pins
+M5       vertical    0.12 um    5.4 um              2.7 um              9%           Rails, macro M4 pins
+M6       horizontal  0.544 um   5.0 um              2.5 um              28%          Spreading in x
+M7       vertical    0.544 um   7.143 um (50/7)     3.571 um            20%          Bump landing, pins
 ======== =========== ========== =================== =================== ============ =====================
+
+The M7 pitch follows from the bumps. The two lattices are 25 um apart in x, which is 3.5 pitches of 50/7 um, so
+with the VDD straps on the VDD bump columns every VSS bump also falls on a strap of its own rail. A pad reaches
+8 um either side of its bump, so it covers the strap under the bump and the one on either side, three straps of
+its rail. The M6 to M7 via arrays use a cut pitch of 0.34 x 0.08 um, because the default arrays set the cuts closer
+than the deck allows.
 
 The kit's extraction rules give 0.46, 0.38 and 0.40 ohm a square on M5, M6 and M7. The deck limits M6 and M7 to
 0.64 um, and widths must be odd multiples of the minimum, so 0.544 um is the widest strap and also the one that
 carries the most current per blocked track. A 0.544 um strap blocks 11 routing tracks and a 0.12 um M5 strap 5,
-counting the 0.072 um spacing that wide metal needs. The pitches are whole numbers of tracks (40 on M7, 60 on M6,
-45 on M5).
+counting the 0.072 um spacing that wide metal needs.
 
-The drop builds up as follows (estimates at 224 mW):
+A static analysis of the grid as built, with the macros' 74 mW and 40 mW in the cells, gives 1.21% on VDD and
+1.88% on VSS against 2.5% (estimate). VSS is the poorer rail because it has 20 bumps to VDD's 24. The landing
+model matters. With one source point a bump, the same grid reads 2.92% and 4.76%, so the sign-off sources are
+the three straps under each pad, as the integration notes define them. Sign-off's IR check on the routed layout,
+with the workload's power, replaces these figures.
 
-* Along one M7 strap under a VDD bump, fed over the bump's landing and loaded by its own 2.56 um stripe
-  (18.4 uA/um, 0.735 ohm/um), the drop is 2.0 mV over the 17 um to the midpoint between bumps and 5.7 mV over
-  the 29 um to the die edge. Each such strap carries about 3.5 mA.
-* The straps between landings are fed across M6. A resistor mesh of one rail's M6 and M7 straps, uniformly
-  loaded, held at the supply over each landing and solved once while sizing the grid, gives at most 11.4 mV
-  (1.63%) on VDD, at the die corner farthest from its bumps, and 5.2 mV (0.74%) on VSS. At 174 mW VDD drops
-  8.8 mV.
-* M5 between M6 straps adds 0.1 mV and the M1 and M2 rails between M5 straps 0.06 mV. With the via stacks, the
-  layers below M6 stay under 0.5 mV.
-
-VDD thus reaches about 12 mV (1.7%) against 17.5 mV, which leaves room for the spine running hotter than the
-average. The landing model matters. With all of a bump's current drawn through one point, the same mesh gives
-33.4 mV (4.8%), so the sign-off sources are the landings, as the integration notes define them. Sign-off's IR
-check on the routed layout, with the workload's power, replaces these figures.
-
-The grid takes 55% of the M7 tracks and 37% of M6. Across the spine that leaves about 640 vertical tracks on M7
-and 860 horizontal tracks on M6, beside 2,520 on M3, 1,480 on M5 and 1,830 on M4. Each set moves 552 pin wires
-(four banks of 138) into the spine and the twiddle legs about 220 more, which is about 12% of the vertical tracks
-across each edge of the spine. The crossbar's load is local, at the permutes and multipliers, and the first
-global route gives its real congestion. If it overflows there, we thin the M6 straps over the spine alone and
-check the drop again. A uniform M6 pitch of 5.12 um would raise the VDD drop to 15.6 mV, too close to the limit.
+The grid takes 20% of the M7 tracks and 28% of M6. Across the spine that leaves about 1,140 vertical tracks on M7
+and 1,050 horizontal tracks on M6, beside 2,530 on M3, 1,730 on M5 and 1,950 on M4. Each set moves 552 pin wires
+(four banks of 138) into the spine, about 10% of the vertical tracks across its edge. The crossbar's load is
+local, at the permutes and multipliers, and the first global route gives its real congestion.
 
 Clock tree
 ----------
@@ -452,8 +485,8 @@ Arrival at the lite registers          about 490 ps           about 300 ps
 Limit                                  420 ps                 420 ps
 ====================================== ====================== ======================
 
-A script of the project (planned, not yet written) will measure the insertion and skew of both trees on the
-routed layout at each corner and mode. Sign-off checks the clock pin slew (60 ps at the typical corner).
+The project's insertion and skew script measures both trees on the routed layout at each corner and mode. It has
+not run yet. Sign-off checks the clock pin slew (60 ps at the typical corner).
 
 DFT
 ---
@@ -462,7 +495,7 @@ The block has full scan with 16 chains of near-equal length, stitched by locatio
 placement. ASAP7's scan flops (SDFH) have only a QN output, so each stage inverts, and the scan-shift simulation
 predicts each chain's output from its length. Reset synchronizer flops use the asynchronous-reset cell and stay
 out of the chains, and no chain ends on a synchronizer's first stage. In test mode the lite and fe registers run on
-clk and the reset synchronizers pass the pins through.
+clk, and each reset synchronizer passes its pin through one AO22 cell.
 
 Modes
 -----
@@ -512,8 +545,8 @@ script of its own:
 
 #. Synthesis at the slow corner, with LVT, RVT and SLVT cells (SLVT at most 28% of cells), the clock gates kept,
    and flops that have a scan twin.
-#. Floorplan: die from the formula above, macros placed by query, pins by edge, halos, channel blockages, taps.
-#. Power grid as above, with the supply pins on M7.
+#. Floorplan: die from the formula above, macros placed by query, halos, channel blockages, taps, pins by edge.
+#. Power grid as above, with the bump lattice and the supply pins on M7.
 #. Scan flop swap, global placement, scan stitching by location into 16 chains.
 #. Repair, clock tree, port constraints read again on the built tree, repair.
 #. Global route, detailed route, fill, ECO, final views.

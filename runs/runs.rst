@@ -7,10 +7,10 @@ otherwise. A dash means the stage did not produce the figure.
 =========================== ========= ============ ======= ======= ====== ========== ===== ============ ==========================
 Run                         Commit    Stage        WNS ps  TNS ps  Hold   Overflow   DRC   Area um2     Record
 =========================== ========= ============ ======= ======= ====== ========== ===== ============ ==========================
-First synthesis, P = 4      7dff574   synthesis    -22 *   -       -      -          -     7,647        synthesis-fft-par.rst
-First synthesis, P = 8      7dff574   synthesis    -67 *   -       -      -          -     11,549       synthesis-fft-par.rst
-Reset paths, before         0efcc1f   synthesis    -109 *  -       -      -          -     7,551        rtl-timing-at-synthesis.rst
+First synthesis, P = 4      7dff574   synthesis    -22 *   -       -      -          -     7,927        synthesis-fft-par.rst
+First synthesis, P = 8      7dff574   synthesis    -67 *   -       -      -          -     11,829       synthesis-fft-par.rst
+Reset paths, before         0efcc1f   synthesis    -109 *  -       -      -          -     7,831        rtl-timing-at-synthesis.rst
 First placement             7dff574   placement    +54.8   0       -      0.099 (gp) -     8,953        placement-1.rst
 =========================== ========= ============ ======= ======= ====== ========== ===== ============ ==========================
 
-\* synthesis's own layout estimate of the miss, worst clock. Area is standard cells without the macros' 16,103.6 um2.
+\* synthesis's own layout estimate of the miss, worst clock. Area is standard cells without the macros.

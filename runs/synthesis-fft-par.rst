@@ -8,11 +8,12 @@ RTL supports, with registers kept for the equivalence checks. Commands: ``make s
 ======== ====== ========= =========================== ====================== ==================
 FFT_PAR  Cells  Registers Area with macros (um2)      Standard cells (um2)   SLVT cells
 ======== ====== ========= =========================== ====================== ==================
-4        53,188 10,232    23,750.6                    7,647.0                4,275 (8.0%)
-8        79,716 13,422    27,652.7                    11,549.1               5,859 (7.3%)
+4        53,188 10,232    23,750.6                    7,927.3                4,275 (8.0%)
+8        79,716 13,422    27,652.7                    11,829.4               5,859 (7.3%)
 ======== ====== ========= =========================== ====================== ==================
 
-The 14 macros take 16,103.6 um2. P = 4 is 3,188 cells from the planned 50,000 and P = 8 is 29,716 away, so
+Synthesis counts the 14 macros at their Liberty area, 15,823.3 um2, which the standard-cell column leaves out
+(their footprint is 16,103.6 um2). P = 4 is 3,188 cells from the planned 50,000 and P = 8 is 29,716 away, so
 ``FFT_PAR`` is fixed at 4, the RTL's default. P = 2 was left out before synthesis, because its latency misses the
 specification's 6,000 cycles.
 
