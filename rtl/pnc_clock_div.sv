@@ -9,11 +9,20 @@ module pnc_clock_div (
   output logic clk_divided
 );
 
+  logic phase_q;
   logic divider_q;
 
+  // lite_phase is taken by a port register at the tree's mean arrival, since the
+  // divider sits at the root. It has no reset, so lite_clk keeps running in reset.
+  always_ff @(posedge clk) begin
+    phase_q <= lite_phase;
+  end
+
+  // phase_q lags lite_phase by one cycle, and lite_phase toggles every cycle, so the
+  // inverse of phase_q is lite_phase of this cycle
   always_ff @(posedge clk) begin
     if (reset) begin
-      divider_q <= lite_phase;
+      divider_q <= ~phase_q;
     end else begin
       divider_q <= ~divider_q;
     end
