@@ -44,6 +44,9 @@ module pnc_sample_store #(
   localparam logic [1:0] WAITING = 2'd2;
   localparam logic [1:0] LOADING = 2'd3;
 
+  // Two symbol periods of 9,800 cycles
+  localparam logic [14:0] STALE_CYCLES = 15'd19600;
+
   localparam logic [1:0] INPUT_DROP = 2'd0;
   localparam logic [1:0] INPUT_START = 2'd1;
   localparam logic [1:0] INPUT_FILL = 2'd2;
@@ -89,6 +92,8 @@ module pnc_sample_store #(
   logic                  act;
   logic                  drop_estimate;
   logic                  drop_symbol;
+  logic [14:0]           stale_count;
+  logic                  stale;
 
   logic [1:0]            load_slot;
   logic                  read_active;
@@ -275,9 +280,22 @@ module pnc_sample_store #(
     compare_match <= second_difference == 8'd1;
   end
 
+  // Stale estimates. Symbol numbers alone can't order an estimate left at the head by a
+  // dropped symbol against the next burst after a gap of over 127 symbols, so an estimate
+  // that waits two symbol periods with no complete symbol stored is discarded.
+  always_ff @(posedge clk) begin
+    if (reset || head_waiting || !est_head_valid || settle) begin
+      stale_count <= '0;
+    end else if (!stale) begin
+      stale_count <= stale_count + 15'd1;
+    end
+  end
+
+  assign stale = stale_count == STALE_CYCLES;
+
   // The compare registers lag the state by a cycle, so no action is taken in the cycle after one
   assign act = compare_valid & ~settle & ~symbol_start;
-  assign drop_estimate = act & compare_negative;
+  assign drop_estimate = (act & compare_negative) | (stale & ~head_waiting & ~settle);
   assign drop_symbol = act & ~compare_negative & ~compare_zero & ~overflow;
   assign est_pop = drop_estimate | symbol_start;
 
