@@ -179,13 +179,13 @@ set boxes [dict create]
 dict set boxes ram0 [place_row_macro [lindex $store 0] $x north east]
 set x [snap_site [expr {$x + $ram_width + $store_channel}] up]
 dict set boxes ram1 [place_row_macro [lindex $store 1] $x north west]
-set x [snap_site [expr {$x + $ram_width}] up]
+set x [snap_site [expr {$x + $ram_width + $back_to_back_gap}] up]
 dict set boxes ram2 [place_row_macro [lindex $store 2] $x north east]
 
 # East: sets A (north) and B (south) as facing pairs, flush with the east edge
 set bank3_x [snap_site [expr {$core_right - $bank_width}] down]
 set bank2_x [snap_site [expr {$bank3_x - $bank_channel - $bank_width}] down]
-set bank1_x [snap_site [expr {$bank2_x - $bank_width}] down]
+set bank1_x [snap_site [expr {$bank2_x - $bank_width - $back_to_back_gap}] down]
 set bank0_x [snap_site [expr {$bank1_x - $bank_channel - $bank_width}] down]
 set bank_x [list $bank0_x $bank1_x $bank2_x $bank3_x]
 foreach index {0 1 2 3} pin_edge {east west east west} {
@@ -195,7 +195,7 @@ foreach index {0 1 2 3} pin_edge {east west east west} {
 
 # South: twiddle legs west of set B, a facing pair and one facing east
 set leg3_x [snap_site [expr {[lindex $bank_x 0] - $bank_channel - $bank_width}] down]
-set leg2_x [snap_site [expr {$leg3_x - $bank_width}] down]
+set leg2_x [snap_site [expr {$leg3_x - $bank_width - $back_to_back_gap}] down]
 set leg1_x [snap_site [expr {$leg2_x - $bank_channel - $bank_width}] down]
 dict set boxes leg1 [place_row_macro [lindex $legs 0] $leg1_x south east]
 dict set boxes leg2 [place_row_macro [lindex $legs 1] $leg2_x south west]

@@ -3,6 +3,12 @@ source flow/settings.tcl
 read_db $result_dir/scan_stitch.odb
 source flow/load_timing.tcl
 
+# A buffer at every port that switches. test_mode is held by case analysis, which
+# buffer_ports skips, so it gets its own.
+buffer_ports -inputs -outputs
+insert_buffer -net test_mode -buffer_cell BUFx2_ASAP7_75t_L -buffer_name test_mode_buffer -net_name test_mode_buffered
+detailed_placement
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -55,6 +55,8 @@ set core_margin 2.16
 set macro_halo 2.0
 set store_channel 20.0
 set bank_channel 12.0
+# Macros placed back to back touch their edge obstructions, which breaks metal spacing
+set back_to_back_gap 0.2
 set clock_pin_gap 6.0
 set horizontal_pin_layer M4
 set vertical_pin_layer M5
