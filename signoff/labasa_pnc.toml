@@ -59,3 +59,7 @@ scheme = "other"
 from = ["rst_n", "fe_rst_n"]
 modes = ["shift"]
 reason = "in scan the reset synchronizers are bypassed, so the pins drive every reset directly on clk"
+
+# The seven-layer technology that the layout was made with
+[platform]
+lef = ["build/platform/asap7_tech_1x_201209.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef"]
