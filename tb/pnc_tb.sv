@@ -72,6 +72,7 @@ module pnc_tb;
   logic fe_rst_n = 1'b1;
   logic lite_phase = 1'b0;
   logic phase_hold = 1'b0;
+  logic fe_clk_stopped = 1'b0;
 
   logic [31:0] s_axis_tdata = '0;
   logic [7:0] s_axis_tuser = '0;
@@ -1350,6 +1351,10 @@ module pnc_tb;
     symbol_drops += 1;
     estimate_drops += 1;
     check_flags((32'h1 << OVERFLOW) | (32'h1 << EST_ERR) | (32'h1 << DONE), STICKY, "overflow");
+
+    // idle with no estimate queued and no symbol stored: nothing is discarded
+    wait_cycles(20000);
+    check_flags(32'h0, STICKY, "idle");
   endtask
 
   // Estimates missing, extra, late and with est_last (S1); numbers wrap too.
@@ -1774,8 +1779,52 @@ module pnc_tb;
     check_capacity();
   endtask
 
+  // fe_clk stopped high after both resets: its side of the sample FIFO stays in
+  // reset and s_axis_tready low. With test_mode = 1 every register runs on clk
+  // and each reset follows its pin, so that side then leaves reset on clk alone,
+  // within the 16 clk and 4 fe_clk cycles of rst_n, counted on clk.
+  task automatic check_stopped_front_clock();
+    int waited = 0;
+    @(posedge clk);
+    #(clk_half / 2.0);
+    rst_n = 1'b0;
+    fe_rst_n = 1'b0;
+    reset_epoch++;
+    repeat (8) @(posedge fe_clk);
+    #(fe_half / 2.0);
+    fe_clk_stopped = 1'b1;
+    repeat (16) @(posedge clk);
+    #(clk_half / 2.0);
+    rst_n = 1'b1;
+    fe_rst_n = 1'b1;
+    estimate_ready_deadline = $realtime + 16.0 * clk_period;
+    repeat (40) begin
+      @(posedge clk);
+      if (s_axis_tready !== 1'b0) waited++;
+    end
+    if (waited > 0) error($sformatf("s_axis_tready was high in %0d of 40 clk cycles while fe_clk was stopped", waited));
+    waited = 0;
+
+    // test mode, entered during both resets
+    @(posedge clk);
+    #(clk_half / 2.0);
+    rst_n = 1'b0;
+    fe_rst_n = 1'b0;
+    test_mode = 1'b1;
+    repeat (16) @(posedge clk);
+    #(clk_half / 2.0);
+    rst_n = 1'b1;
+    fe_rst_n = 1'b1;
+    while (s_axis_tready !== 1'b1 && waited <= 20) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (s_axis_tready !== 1'b1) error("in test mode with fe_clk stopped, s_axis_tready did not rise within 20 clk cycles of the resets");
+    else note($sformatf("test mode: s_axis_tready rose %0d clk cycles after the resets", waited));
+  endtask
+
   // Both resets at their shortest from a random start state, alone and
-  // together, at random moments of random traffic
+  // together, at random moments of random traffic, then fe_clk stopped
   task automatic run_reset_both();
     int first;
     int kind;
@@ -1800,6 +1849,7 @@ module pnc_tb;
     wait_outputs(first_unstarted_frame() + 1, 40000);
     end_traffic();
     wait_outputs(frames.size() - 1, 40000);
+    check_stopped_front_clock();
   endtask
 
   // Full-scale coefficients and samples (R11), then one saturation (R13).
@@ -1910,7 +1960,7 @@ module pnc_tb;
       forever #(clk_half) clk = ~clk;
       begin
         #(random_range(0, 2000) / 1000.0);
-        forever #(fe_half) fe_clk = ~fe_clk;
+        forever #(fe_half) fe_clk = fe_clk_stopped | ~fe_clk;
       end
     join_none
     case (test_name)
