@@ -13,6 +13,7 @@ CONFIG := signoff/labasa_pnc.toml
 include tools/tools.mk
 include flow/flow.mk
 include flow/route.mk
+include checks/checks.mk
 include signoff/signoff.mk
 include tests/unit/control/control.mk
 include tests/unit/fft/fft.mk

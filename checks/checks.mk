@@ -1,0 +1,45 @@
+# The project's own checks, included by the Makefile after flow/route.mk
+
+CHECKS_DIR ?= build/checks
+CHECK_NETLIST ?= $(PNR_RESULTS)/labasa_pnc.v
+RESET_X_RTL ?= rtl
+MAX_SLVT_PERCENT ?=
+
+.PHONY: own-checks scan-chains scan-shift reset-x vt-mix
+
+own-checks: scan-shift reset-x vt-mix check-floorplan check-clock-tree check-gds-layers
+
+# Chains of the routed netlist, on a copy so that a new layout can't change it midway
+scan-chains:
+	mkdir -p $(CHECKS_DIR)
+	cp $(CHECK_NETLIST) $(CHECKS_DIR)/netlist.v
+	$(PYTHON) checks/scan_chains.py --netlist $(CHECKS_DIR)/netlist.v --out $(CHECKS_DIR)/scan_chains.txt
+
+# The kit's RVT models serve the LVT and SLVT names
+KIT_MODELS := $(addprefix $(KIT)/verilog/stdcell/asap7sc7p5t_,$(addsuffix _RVT_TT_201020.v,AO INVBUF OA SIMPLE) SEQ_RVT_TT_220101.v)
+
+$(CHECKS_DIR)/cells_L.v $(CHECKS_DIR)/cells_SL.v: $(CHECKS_DIR)/cells_%.v: $(KIT_MODELS)
+	mkdir -p $(CHECKS_DIR)
+	cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+scan-shift: scan-chains $(CHECKS_DIR)/cells_L.v $(CHECKS_DIR)/cells_SL.v
+	printf '%s\n' $(CHECKS_DIR)/cells_L.v $(CHECKS_DIR)/cells_SL.v tb/models/fakeram_256x64.v tb/models/fakeram7_256x256.v \
+	  $(CHECKS_DIR)/netlist.v checks/scan_shift_tb.sv > $(CHECKS_DIR)/scan_shift.f
+	$(call gate_sim_run,$(CHECKS_DIR)/scan_shift.f,scan_shift_tb,1,+chains=$(CHECKS_DIR)/scan_chains.txt) \
+	  > $(CHECKS_DIR)/scan_shift.log 2>&1; status=$$?; \
+	grep -v '^$$' $(CHECKS_DIR)/scan_shift.log | tail -n 24; \
+	[ $$status -eq 0 ] && grep -qx 'SCAN PASS' $(CHECKS_DIR)/scan_shift.log
+
+# Control outputs after the shortest resets, on the RTL from an unknown state
+reset-x:
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" \
+	  | sed 's|^rtl/|$(RESET_X_RTL)/|' > $(CHECKS_DIR)/reset_x.f
+	printf '%s\n' '-f tb/kit_cells.f' checks/reset_x_tb.sv >> $(CHECKS_DIR)/reset_x.f
+	$(call sim_run,$(CHECKS_DIR)/reset_x.f,reset_x_tb,1,) > $(CHECKS_DIR)/reset_x.log 2>&1; status=$$?; \
+	grep -v '^$$' $(CHECKS_DIR)/reset_x.log | tail -n 12; \
+	[ $$status -eq 0 ] && grep -qx 'RESET X PASS' $(CHECKS_DIR)/reset_x.log
+
+# Empty MAX_SLVT_PERCENT keeps the specification's limit
+vt-mix:
+	$(PYTHON) checks/vt_mix.py --netlist $(CHECK_NETLIST) $(if $(MAX_SLVT_PERCENT),--max-slvt-percent $(MAX_SLVT_PERCENT))
