@@ -3,12 +3,15 @@ Labasa-PNC design review
 
 Before design work the plan was worked through concrete cases, in two rounds, from the requirements and the plan
 alone: ordinary operation, limits, errors, mode changes, resets and the budgets. R1 to R16 come from the first
-round and S1 to S5 from the second. The plan carries each fix below, and each serious finding has a test or a run
-that covers it. Bench runs are named by their ``+test=`` argument. All twelve pass in Verilator, through
-sign-off's bench check, and in the four-state simulator (``make sim-bench``). Sign-off's coverage check passes its
-90% bars on lines and branches, and its mutant check passes with 26 of 30 mutants caught. The last column says
-what has run and what has not. Not run yet are the four-state reset-only simulation, the insertion and skew script
-on a routed layout, sign-off's clock slew check and the scan shift simulation.
+round and S1 to S5 from the second. T1 to T9 come from a review of the changes made after the first build, which
+worked from the requirements and the specification only. The plan, the specification or the integration notes
+carry each fix below. Each serious finding has a test or a run that covers it, except the stale-estimate discard
+of T1, which no bench run reaches yet. Bench runs are named by their ``+test=`` argument. All twelve pass in
+Verilator, through sign-off's bench check, and in the four-state simulator (``make sim-bench``). Sign-off's
+coverage check passes its 90% bars on lines and branches, and its mutant check passes with 27 of 30 mutants
+caught (20 of 20 in the control logic). The four-state reset-only simulation, the scan shift simulation and
+the project's clock check on the routed layout pass. The last column says what has run and what has not. Not run
+yet are sign-off's timing, clock and slew checks on the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +48,7 @@ on a routed layout, sign-off's clock slew check and the scan shift simulation.
        gated pipeline.
      - The four-state reset-only simulation. test=reset_core and test=reset_both, also in the four-state
        simulator, from power-up.
-     - Bench runs pass. Reset-only simulation not run yet.
+     - Bench runs pass. The reset-only simulation passes (604 checks, no control output unknown).
    * - R4
      - With ``rst_n`` low for 100 cycles from a random state, the divider was held, ``lite_clk`` had no edges
        and ``s_axil_awready`` could stay 1, completing a write that the block never recorded. The first clk edge
@@ -56,7 +59,7 @@ on a routed layout, sign-off's clock slew check and the scan shift simulation.
        lite domain.
      - test=reset_core and test=reset_both, with an access in the first cycle after each reset. The four-state
        reset-only simulation.
-     - Bench runs pass. Reset-only simulation not run yet.
+     - Bench runs pass. The reset-only simulation passes.
    * - R5
      - ``rst_n`` rising inside a clk edge's capture window lets the block's synchronizer and the master's resolve a
        cycle apart. The two half-rate clocks are then 909 ps apart, and each AXI4-Lite path has
@@ -94,7 +97,7 @@ on a routed layout, sign-off's clock slew check and the scan shift simulation.
      - The divider and its test mux sit beside the clk pin, clocked from the root ahead of the balanced tree. The
        lite tree lands near the clk sinks' mean, about 300 ps (estimate).
      - The project's insertion and skew script on the routed layout, at the slow corner.
-     - Not run yet.
+     - Passes. lite_clk reaches its registers at 245.6 ps on average and 315.1 ps at the latest, against 420.
    * - R9
      - In R0 or MY a north-row macro's clock pin sits at y = 83.7 of 84 um against the core edge. The last buffer
        is then 86 um away and the pin slew about 118 ps against 60.
@@ -102,7 +105,8 @@ on a routed layout, sign-off's clock slew check and the scan shift simulation.
      - The north row is flipped (MX or R180) and the south row stays R0 or MY, so each clock pin sits at its
        channel's mouth, facing the logic.
      - ``checks/check_floorplan.tcl`` in CI (macro orientation). Sign-off's clock pin slew check.
-     - Floorplan check passes on the first placement. Slew check not run yet.
+     - Floorplan check passes. The project's clock check finds 57.7 ps at worst on the clock network at the slow
+       corner. Sign-off's slew check not run yet.
    * - R10
      - The interpolator's two states covered the halves of the symbol, 1,024 samples apart, while the load pairs
        samples n and n + 256.
@@ -192,3 +196,94 @@ on a routed layout, sign-off's clock slew check and the scan shift simulation.
      - Register N_CP_LONG (272 at reset) and the flag ``est_long_cp`` on each estimate select the bridge length.
      - test=ncp with the ``ncp`` vectors (long prefix before symbols 1 and 3).
      - Passes.
+   * - T1
+     - An estimate left at the head by a dropped symbol (200, after a late tlast) meets the next burst after a pause
+       of 136 symbols, when the count has wrapped to 80. Taken as d = +120, it discards 120 good symbols and then
+       pairs the new symbol 200 with the old estimate, without a flag.
+     - Serious
+     - The store discards a head estimate that has waited 19,600 ``clk`` cycles (two symbol periods) while no
+       complete symbol is stored, with EST_ERR and DROPS[31:16] + 1 (``rtl/pnc_sample_store.sv``, commit
+       8e64b79). The interface states the discard and the integration notes the estimator's timing. A stored
+       symbol whose estimate is skipped before a pause is still paired by number alone, so the integration notes
+       keep a rule of 127 numbers for a skipped estimate.
+     - test=errors ends with 20,000 idle cycles with an empty queue, in which no flag or count may move. No bench
+       run yet lets an estimate grow stale.
+     - test=errors passes. The discard itself is not tested yet (open).
+   * - T2
+     - Sample 0 of a symbol finds no free store in the same ``clk`` cycle in which a new head estimate discards the
+       oldest waiting symbol (d > 0). The specification said neither how far DROPS[15:0] rises nor whether the
+       freed store serves that sample 0.
+     - Minor
+     - Specification gap. The RTL delays the pairing discard by one cycle when an overflow lands in the same
+       cycle, so the arriving symbol overflows and DROPS[15:0] counts both. The interface states this (section
+       Where requests meet).
+     - Not tested directly. No bench run makes the two events meet in one cycle.
+     - Stated in the interface. Not tested.
+   * - T3
+     - The last symbol of a burst carries ``est_last`` and so has no estimate of m + 1. In a burst without gaps
+       it becomes ready together with its predecessor and starts after it, about 7,900 cycles after its own
+       estimate, so the bound of 6,000 stated for it could not hold.
+     - Minor
+     - Specification gap. The 6,000-cycle bound counts from the estimate of m + 1. The interface now says that a
+       burst's last symbol has none and starts when the engine is free after its predecessor.
+     - test=latency measures symbols that bridge to a next estimate. The last symbol of a burst is not measured.
+     - test=latency passes with 3,734 cycles for ordinary symbols.
+   * - T4
+     - The divider, clocked at the root about 270 ps ahead of the mean arrival, was the port register of
+       ``lite_phase``, which left about 157 ps for the path from the pin and breaks sign-off's rule for port
+       registers. A port register with reset would instead hold a constant during ``rst_n`` and stop lite_clk.
+     - Minor
+     - A port register without reset takes ``lite_phase`` at the mean arrival, and the divider copies its inverse
+       (``rtl/pnc_clock_div.sv``, commit a2ae940). The path to the divider then has about 612 ps.
+     - The bench's ``lite_phase`` alignment checks in every run, and test=registers turns ``lite_phase`` by one
+       clk cycle during a reset. Sign-off's clock checks on the routed layout.
+     - All bench runs pass. Sign-off's clock checks not run yet.
+   * - T5
+     - The handshake outputs are gated by the reset pins. Timed as ordinary paths from the 454.5 ps input budget
+       of ``rst_n``, they would have -27.5 ps to ``m_axis_tvalid`` and -302.5 ps to the AXI4-Lite outputs.
+     - Serious
+     - Already handled in the constraints. The func constraints bound every path from ``rst_n`` by two clk
+       periods and from ``fe_rst_n`` by two fe_clk periods (``set_max_delay -ignore_clock_latency``) and cut their
+       hold checks, with the reason written above each. The integration notes (section Resets) give the modem
+       this bound for the asynchronous paths to the handshake outputs.
+     - Sign-off's early run (sdc, constrained and exceptions). Sign-off's slack check on the routed layout.
+     - The early run passes, with 11 exceptions. Slack check not run yet.
+   * - T6
+     - A read or write accepted just before ``rst_n`` falls loses its response. An AXI4-Lite master that is not
+       reset with the block, and any interconnect before it, then waits for ever.
+     - Minor
+     - No design change. The integration notes (section Resets) require the master to be reset with ``rst_n``, or
+       to drop its outstanding transaction when ``rst_n`` falls.
+     - None. It is a rule for the modem.
+     - Stated in the integration notes.
+   * - T7
+     - In shift the test mux put the lite registers on clk taken at the root, without the divider's 60 ps and its
+       28 ps buffer. They would arrive about 90 ps ahead of the clk sinks, against the skew limit of 80 ps.
+     - Minor
+     - The layout keeps the two test muxes inside the balanced tree, so in shift the lite registers land at 246
+       to 254 ps and the fe registers at 251 to 254 ps, level with the clk registers. The 80 ps skew target is
+       measured in func.
+     - ``checks/clock_tree.tcl`` on the routed layout, insertion and skew in func and clock slew in both modes.
+       The shift arrivals come from one measurement with the shift constraints, outside that check.
+     - Passes. Skew of clk and lite_clk 48.6 ps in func, clock slew at most 57.7 ps in both modes.
+   * - T8
+     - At FFT_PAR = 8 one multiplier makes exactly the points that the load uses. If the lower state took its new
+       start from the FIFO at each segment jump, the FIFO would run dry at b = 24 and the load would use a missing
+       point.
+     - Minor
+     - None needed. At each jump the lower state reuses the upper state's end point, and the last segment of each
+       block reuses the saved upper start as its lower end, so a jump takes three points from the FIFO and the
+       segment before it one. An assertion in ``pnc_interp`` checks at each segment's last beat that the next
+       segment's points have arrived.
+     - The front unit bench at FFT_PAR 4 and 8, with the assertion on.
+     - Passes at both, last load beat at 589 and 333 cycles.
+   * - T9
+     - The specification never said when a started symbol's store is free again. Freed at the start, a sample 0
+       could overwrite samples that the load had not read, and a testbench could not tell which outcome was right.
+     - Minor
+     - Specification gap. A store is free from 578 cycles after its symbol starts, once the load has issued its
+       last read of it (the last load beat follows at 589), and an arriving symbol needs a free store at its
+       sample 0. With three stores the estimator may lag its symbol by about one symbol period before a symbol
+       overflows. The interface and the integration notes state both.
+     - Not tested directly. test=errors withholds estimates until a fourth symbol overflows.
+     - Stated in the interface. test=errors passes.

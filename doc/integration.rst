@@ -35,8 +35,20 @@ A symbol and its estimate are paired by number, not by order. ``s_axis_tuser`` o
 per OFDM symbol and wraps at 256. The front end sends the count of each symbol on its samples and the estimator
 sends the same count with its estimate. A symbol that the front end skips still advances the count. With both
 taken from one counter, a reset or a dropped symbol on one side cannot shift the pairing, because the block
-discards whichever of the two has no partner and flags EST_ERR. Estimates must arrive in symbol order, and an
-estimate must never be more than 127 symbols ahead of or behind the symbol waiting in the block.
+discards whichever of the two has no partner and flags EST_ERR. Estimates must arrive in symbol order. If the
+estimator skips the estimate of a symbol, its next estimate must carry a number at most 127 above the skipped one,
+because the block pairs a stored symbol that has no estimate by number alone.
+
+The estimator's timing has a window on either side:
+
+* An estimate must not be accepted more than 19,600 ``clk`` cycles (two symbol periods) before the last sample of
+  its symbol reaches the block. The block discards an estimate that has waited that long at the head of its queue
+  with no complete symbol stored, because after a pause in the downlink its 8-bit number can no longer be ordered
+  against the next burst. This also clears an estimate whose symbol the block dropped.
+* The estimate of symbol m + 1 must be accepted within about one symbol period (9,800 ``clk`` cycles) after the
+  last sample of m + 1, with the engine free. Symbol m starts on that estimate and frees its store once it is
+  loaded, in time for sample 0 of m + 3. A later estimate leaves m + 3 without a free store, and the block drops
+  it with OVERFLOW.
 
 Long prefix
 -----------
@@ -65,6 +77,17 @@ samples up to the first ``s_axis_tlast`` and pairs the following symbols by numb
 that ends without it. The block accepts AXI4-Lite requests within 16 ``clk`` cycles after ``rst_n`` rises. The
 registers return to their reset values, so software sets ENABLE again after each ``rst_n``. The twiddle table is
 not reset and is loaded once after power-up, before ENABLE is first set.
+
+A read or write that the block accepted before ``rst_n`` fell gets no response. The AXI4-Lite master and any
+interconnect in front of the block must therefore be reset with ``rst_n``, or drop their outstanding transaction
+when ``rst_n`` falls, since an AXI4-Lite master otherwise waits for that response for ever.
+
+The reset pins close the handshake outputs through logic, without waiting for a clock edge (the interface
+specification, section Resets). These are asynchronous assertion paths. The constraints bound every path from
+``rst_n`` to two ``clk`` periods (1.818 ns) and every path from ``fe_rst_n`` to two ``fe_clk`` periods (4.068 ns),
+with the external delays of the ports at both ends included, and time no hold on them. The outputs therefore fall
+within that bound after their reset pin, at no fixed clock edge. A receiver that is not reset with the block must
+allow for a beat or response cut off in that cycle.
 
 Power
 -----

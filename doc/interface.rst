@@ -136,7 +136,10 @@ symbol instead (see Symbol framing).
 
 Three stores of one symbol each hold the symbol arriving and the symbols waiting for their estimates. A symbol
 takes a free store at its sample 0 and gets the ``s_axis_tuser`` value of that sample as its number. The value on
-later samples is ignored.
+later samples is ignored. A store becomes free again when its symbol is discarded, or when the load has issued its
+last read of it, 578 ``clk`` cycles after the symbol starts. A store freed in a ``clk`` cycle serves a sample 0 from
+the next cycle on. With three stores the estimator can therefore lag its symbols by about one symbol period before
+a symbol finds no free store. The integration notes (section Symbol numbers) give the bound.
 
 Symbol framing
 ~~~~~~~~~~~~~~
@@ -186,7 +189,13 @@ d = 0, e.last = 0   Ready once a second record is queued. If that record's numbe
 
 A symbol therefore needs the estimate of the next symbol, or its estimate with ``est_last``, before it can
 start. A symbol whose estimate never comes waits until a later estimate reaches the head of the queue. Estimates
-wait in the queue while no symbol is waiting, so after four of them ``est_ready`` stays low.
+wait in the queue while no symbol is waiting, so after four of them ``est_ready`` stays low until a symbol is
+complete or the head estimate is discarded as stale.
+
+An estimate that has waited at the head of the queue for 19,600 ``clk`` cycles in a row (two symbol periods) while
+no complete symbol was waiting is stale. It is discarded with EST_ERR and DROPS[31:16] + 1, because after a pause of
+128 symbols or more its number can no longer be ordered against the next burst. An estimate must therefore not
+arrive more than 19,600 ``clk`` cycles before its symbol is completely stored, or it may be discarded.
 
 Processing
 ----------
@@ -198,9 +207,11 @@ queued). BUSY is high from the start to the end of the last pass of the transfor
 
 The block sustains one symbol per 9,800 ``clk`` cycles. Without contention (``m_axis_tready`` high, the previous
 symbol already sent), the first beat of symbol m is valid at most 6,000 ``clk`` cycles after the estimate of
-symbol m + 1 is accepted, or after the estimate of m itself when that carries ``est_last``. The testbench prints
+symbol m + 1 is accepted. The last symbol of a burst, whose estimate carries ``est_last``, has no such estimate. It
+is ready once its own estimate is accepted and starts when the engine is free after its predecessor, so in a burst
+without gaps its first beat follows its predecessor's first beat by about 4,164 cycles. The testbench prints
 ``FIGURE symbol_cycles N`` (workload at the full front-end rate, mean cycles between the last beats of consecutive
-symbols) and ``FIGURE latency_cycles N`` (paced symbols, the largest of those times).
+symbols) and ``FIGURE latency_cycles N`` (paced symbols that bridge to a next estimate, the largest of those times).
 
 Bins
 ----
@@ -367,6 +378,12 @@ Where requests meet
      - ``s_axis_tready`` is low. The FIFO fills only while its ``clk`` side is held in reset.
    * - No free store at sample 0
      - OVERFLOW, DROPS[15:0] + 1, the symbol is dropped through its ``s_axis_tlast``. The stream is not held.
+   * - Sample 0 while a started symbol is still being loaded
+     - The store is free only after the load's last read of it (see Samples). A sample 0 before that takes
+       another free store or overflows.
+   * - Overflow and a pairing discard of a symbol (d > 0) in the same ``clk`` cycle
+     - The discard follows one cycle later, so the arriving symbol overflows and does not take the store that the
+       discard frees. DROPS[15:0] counts both.
    * - ``s_axis_tlast`` early, late or missing
      - As in Symbol framing.
    * - ``s_axis_tuser`` changing within a symbol
@@ -376,7 +393,8 @@ Where requests meet
    * - Estimate missing
      - When the next estimate reaches the head, the symbol is discarded (d > 0).
    * - Estimate extra, or for a symbol that was dropped
-     - Discarded when it reaches the head (d < 0).
+     - Discarded when it reaches the head (d < 0), or when it grows stale there (see Symbol numbers and
+       pairing).
    * - Estimate queue full
      - ``est_ready`` is low until the pairing or a start takes the head record.
    * - ``est_last`` on the head estimate

@@ -257,11 +257,14 @@ lite_clk     clk divided by two in ``pnc_clock_div``, defined on    1.818 ns  AX
 fe_clk       port ``fe_clk``                                        2.034 ns  Write side of the sample FIFO
 ============ ====================================================== ========= =========================================
 
-lite_clk is synchronous to clk, so paths between them are timed as ordinary single-cycle paths on the nearer
-edges. The divider flop follows the ``lite_phase`` input while the early reset is asserted and toggles on its own
-after release. The modem drives ``lite_phase`` from one source to all four instances and aligns its AXI4-Lite
-master to it, so all instances and the master share one phase of the half-rate clock. In test mode, clock muxes
-put the lite and fe registers on clk, so scan shift has one clock.
+lite_clk is synchronous to clk, so paths between them are timed as ordinary single-cycle paths on the nearer edges.
+A port register without reset takes ``lite_phase`` at the mean clock arrival, and the divider flop copies its
+inverse while the early reset is asserted. Because ``lite_phase`` toggles every cycle, that inverse is the current
+``lite_phase``. After release the divider toggles on its own. The divider is clocked at the root, so it can't be the
+port register itself, and a reset port register would stop lite_clk during ``rst_n``. The modem drives
+``lite_phase`` from one source to all four instances and aligns its AXI4-Lite master to it, so all instances and the
+master share one phase of the half-rate clock. In test mode, clock muxes put the lite and fe registers on clk, so
+scan shift has one clock.
 
 ``rst_n`` is released in a chain, so that the first clk edge never samples an unreset lite register. The pin sets
 every synchronizer stage at once. Each later release waits for the earlier domain's reset, which enters its
@@ -485,8 +488,12 @@ Arrival at the lite registers          about 490 ps           about 300 ps
 Limit                                  420 ps                 420 ps
 ====================================== ====================== ======================
 
-The project's insertion and skew script measures both trees on the routed layout at each corner and mode. It has
-not run yet. Sign-off checks the clock pin slew (60 ps at the typical corner).
+The project's clock check measures insertion and skew in func at the slow corner, and clock slew at both corners in
+both modes, on the routed layout. There clk reaches its flops at 253.3 ps on average and 290.1 ps at the latest,
+lite_clk its registers at 245.6 and 315.1 ps, and clk and lite_clk together have 48.6 ps of skew. The tree builder
+also balances the lite and fe registers through their test muxes, so in shift they land at 246 to 254 ps against 243
+to 267 ps for a sample of every tenth other register (slow corner). Sign-off checks the clock pin slew (60 ps at the
+typical corner).
 
 DFT
 ---
@@ -532,9 +539,10 @@ AXI4-Lite (``s_axil_*``, ``irq``)        lite_clk   1,818 ps  730 ps            
 All ports in shift                       clk        10,000 ps 3,000 ps          6,973 ps
 ======================================== ========== ========= ================= ===================
 
-The estimate and bin paths leave room for little more than a register at the pin, so each port on clk is
-registered next to it. Those registers are clocked near the mean arrival, as sign-off requires of registers on
-port paths. The resets are asynchronous, and their paths into the synchronizers get a bounded delay.
+The estimate and bin paths leave room for little more than a register at the pin, so each port on clk is registered
+next to it. Those registers are clocked near the mean arrival, as sign-off requires of registers on port paths. The
+resets are asynchronous, and every path from their pins, into the synchronizers and to the handshake outputs that
+they close, is bounded to two periods of the pin's clock.
 
 Flow
 ----
