@@ -3,8 +3,8 @@
 #   tclsh signoff/bumps.tcl build/pnr/bumps.txt build/pnr/labasa_pnc.def > signoff/labasa_pnc.power.toml
 #
 # The layout flow places the bumps and lists each as rail, x, y and landing size in
-# um. A landing contacts every strap of its rail beneath it, so each such strap is
-# fed at the bump's y.
+# um. A landing is a square that contacts every strap of its rail beneath it over
+# its whole height, so each such strap is fed at points 2 um apart along that length.
 
 lassign $argv bump_file def_file
 
@@ -61,10 +61,14 @@ foreach rail {VDD VSS} {
     set fed 0
     foreach strap $straps($rail) {
       lassign $strap x low high
-      if {abs($x - $bump_x) <= $landing / 2 && $low <= $bump_y && $bump_y <= $high} {
-        lappend points [format {["M7", %.3f, %.3f]} $x $bump_y]
-        incr fed
+      if {abs($x - $bump_x) > $landing / 2 || $bump_y < $low || $bump_y > $high} continue
+      for {set step -4} {$step <= 4} {incr step} {
+        set y [expr {$bump_y + 2.0 * $step}]
+        if {abs($y - $bump_y) <= $landing / 2 && $low <= $y && $y <= $high} {
+          lappend points [format {["M7", %.3f, %.3f]} $x $y]
+        }
       }
+      incr fed
     }
     if {!$fed} {
       error "no $rail strap under the bump at ($bump_x, $bump_y)"
