@@ -13,12 +13,13 @@ CONFIG := signoff/labasa_pnc.toml
 include tools/tools.mk
 include flow/flow.mk
 include flow/route.mk
+include flow/views.mk
 include checks/checks.mk
 include signoff/signoff.mk
 include tests/unit/control/control.mk
 include tests/unit/fft/fft.mk
 
-.PHONY: ci cases check-cases check-model unit unit-front bench early clean
+.PHONY: ci signoff cases check-cases check-model unit unit-front bench early clean
 
 # Model and vectors
 cases:
@@ -47,6 +48,10 @@ early: $(PNR_RESULTS)/placed.def
 
 # What every landing must pass
 ci: check-model test-seven-layer bench sim-bench place check-floorplan equiv-placed early
+
+# The block from a clean checkout to GDS, the whole sign-off and the project's own checks
+signoff: gds own-checks check-power-sources check-views
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out build/signoff/labasa_pnc
 
 clean:
 	rm -rf build/*

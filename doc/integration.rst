@@ -147,7 +147,9 @@ so a chain's output is its input inverted once per flop.
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout, beside the seven-layer set-up script and the run record.
+``make views`` builds these views from a clean checkout into ``build/views/``, with a manifest, beside the
+seven-layer set-up script and the run record. The timing models hold ``test_mode`` and ``scan_en`` at 0, so scan shift
+must be timed flat with the netlist, the SPEF and the shift constraints.
 
 =========== ========================================================= =================================================
 View        Contents                                                  Used for
@@ -155,8 +157,8 @@ View        Contents                                                  Used for
 GDS         The final layout, M1 to M7 and nothing above              The modem's merge, DRC and LVS
 LEF         Outline, pins by edge and layer, obstructions, M7 supply  Placing and routing the instances at the modem
             straps
-Liberty     Timing model at the slow and the fast corner, one corner  The modem's timing: port setup, hold and delay,
-            a file                                                    clock insertion
+Liberty     Timing model at the slow, typical and fast corners, one   The modem's timing: port setup, hold and delay,
+            corner a file, with the block's derates built in          clock insertion
 Netlist     Final gate-level Verilog with the scan chains stitched    Equivalence, gate simulation and flat timing at
                                                                       the modem
 SPEF        Parasitics extracted from the final layout                Flat timing of the modem with the block inside
