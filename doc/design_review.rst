@@ -10,8 +10,9 @@ of T1, which no bench run reaches yet. Bench runs are named by their ``+test=`` 
 Verilator, through sign-off's bench check, and in the four-state simulator (``make sim-bench``). Sign-off's
 coverage check passes its 90% bars on lines and branches, and its mutant check passes with 27 of 30 mutants
 caught (20 of 20 in the control logic). The four-state reset-only simulation, the scan shift simulation and
-the project's clock check on the routed layout pass. The last column says what has run and what has not. Not run
-yet are sign-off's timing, clock and slew checks on the routed layout.
+the project's clock check on the routed layout pass. The whole sign-off on the routed layout of commit fd3350e
+passed every group in both modes and at the three corners (run record "Second whole sign-off"). The last column
+says what has run and what has not.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +107,7 @@ yet are sign-off's timing, clock and slew checks on the routed layout.
        channel's mouth, facing the logic.
      - ``checks/check_floorplan.tcl`` in CI (macro orientation). Sign-off's clock pin slew check.
      - Floorplan check passes. The project's clock check finds 57.7 ps at worst on the clock network at the slow
-       corner. Sign-off's slew check not run yet.
+       corner. Sign-off's clock check (clock pin slew at most 60 ps at TT) passes.
    * - R10
      - The interpolator's two states covered the halves of the symbol, 1,024 samples apart, while the load pairs
        samples n and n + 256.
@@ -171,7 +172,7 @@ yet are sign-off's timing, clock and slew checks on the routed layout.
      - Serious
      - The shift-mode SDC leaves ``scan_en`` free, so shift and capture are both timed.
      - Sign-off's timing of the shift mode with the shift-mode SDC.
-     - The shift-mode SDC leaves ``scan_en`` free. Timing of the shift mode not run yet.
+     - Sign-off's slack check passes in the shift mode at SS and FF, setup and hold, with ``scan_en`` free.
    * - S3
      - The lite domain leaves reset two clk cycles before the core domain. A write accepted in between gets OKAY
        while the clk side that performs it is still in reset and drops it.
@@ -237,7 +238,7 @@ yet are sign-off's timing, clock and slew checks on the routed layout.
        (``rtl/pnc_clock_div.sv``, commit a2ae940). The path to the divider then has about 612 ps.
      - The bench's ``lite_phase`` alignment checks in every run, and test=registers turns ``lite_phase`` by one
        clk cycle during a reset. Sign-off's clock checks on the routed layout.
-     - All bench runs pass. Sign-off's clock checks not run yet.
+     - All bench runs pass. Sign-off's clock checks pass on the routed layout.
    * - T5
      - The handshake outputs are gated by the reset pins. Timed as ordinary paths from the 454.5 ps input budget
        of ``rst_n``, they would have -27.5 ps to ``m_axis_tvalid`` and -302.5 ps to the AXI4-Lite outputs.
@@ -247,7 +248,7 @@ yet are sign-off's timing, clock and slew checks on the routed layout.
        hold checks, with the reason written above each. The integration notes (section Resets) give the modem
        this bound for the asynchronous paths to the handshake outputs.
      - Sign-off's early run (sdc, constrained and exceptions). Sign-off's slack check on the routed layout.
-     - The early run passes, with 11 exceptions. Slack check not run yet.
+     - The early run passes, with 11 exceptions. Sign-off's slack check passes on the routed layout.
    * - T6
      - A read or write accepted just before ``rst_n`` falls loses its response. An AXI4-Lite master that is not
        reset with the block, and any interconnect before it, then waits for ever.

@@ -13,6 +13,7 @@ Reset paths, before         0efcc1f   synthesis    -109 *  -       -      -     
 First placement             7dff574   placement    +54.8   0       -      0.099 (gp) -     8,953        placement-1.rst
 First route                 1b9791f   route        +31.7   0       +12.8  6 edges    0     9,581        route-1.rst
 First whole sign-off        83ddad9   sign-off     +37.5   0       +12.5  -          0     9,581        signoff-1.rst
+Second whole sign-off       fd3350e   sign-off     +37.5   0       +12.5  -          0     9,581        signoff-2.rst
 =========================== ========= ============ ======= ======= ====== ========== ===== ============ ==========================
 
 \* synthesis's own layout estimate of the miss, worst clock. Area is standard cells without the macros.
