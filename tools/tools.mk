@@ -129,3 +129,6 @@ sim-bench:
 	exit $$status
 
 .PHONY: sim-bench
+
+# The layout tool's hold repair pads only the endpoints that miss, in the ECO stage
+ECO_HOLD_OPTIONS ?= -hold_missed_only
