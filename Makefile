@@ -14,6 +14,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/route.mk
 include flow/views.mk
+include flow/eco.mk
 include checks/checks.mk
 include signoff/signoff.mk
 include tests/unit/control/control.mk
