@@ -14,6 +14,7 @@ First placement             7dff574   placement    +54.8   0       -      0.099 
 First route                 1b9791f   route        +31.7   0       +12.8  6 edges    0     9,581        route-1.rst
 First whole sign-off        83ddad9   sign-off     +37.5   0       +12.5  -          0     9,581        signoff-1.rst
 Second whole sign-off       fd3350e   sign-off     +37.5   0       +12.5  -          0     9,581        signoff-2.rst
+ECO, hold margin 14 ps      fd3350e   ECO          +31.7   0       +14.0  -          0     -            eco-1.rst
 =========================== ========= ============ ======= ======= ====== ========== ===== ============ ==========================
 
 \* synthesis's own layout estimate of the miss, worst clock. Area is standard cells without the macros.
