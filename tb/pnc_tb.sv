@@ -1357,7 +1357,77 @@ module pnc_tb;
     check_flags(32'h0, STICKY, "idle");
   endtask
 
-  // Estimates missing, extra, late and with est_last (S1); numbers wrap too.
+  // An estimate reaches the head of the queue at its acceptance edge at the
+  // earliest, and irq follows EST_ERR through one lite_clk register, so irq may
+  // rise 19,601 clk cycles after that edge and no earlier. STALE_MARGIN allows
+  // for the queue, flag and irq registers.
+  localparam int STALE_CYCLES = 19600;
+  localparam int STALE_MARGIN = 16;
+
+  // A stale orphan, then a burst numbered 130 above it. By the 8-bit rule its
+  // symbols are older than the orphan, so they come out only if it was discarded.
+  task automatic stale_estimate();
+    logic [7:0] orphan = first_symbol(SET_BASE) - 8'd130;
+    logic [31:0] data;
+    real accepted;
+    real old_read = 0.0;
+    int item;
+    int first;
+    int rise = -1;
+    int cycle = 0;
+    bit counted = 1'b0;
+    write_register(ADDR_IRQ_EN, 32'h1 << EST_ERR);
+    item = add_estimate(SET_BASE, 0, orphan, 1'b0, -1, GATE_NONE);
+    while (estimates[item].accept_time == 0.0) @(negedge clk);
+    accepted = estimates[item].accept_time;
+    note($sformatf("orphan estimate %0d accepted", orphan));
+    fork
+      // irq once per clk cycle, sampled between edges
+      begin
+        while (rise < 0 && cycle <= STALE_CYCLES + STALE_MARGIN) begin
+          if (irq === 1'b1) rise = cycle;
+          else @(negedge clk);
+          cycle++;
+        end
+      end
+
+      // DROPS read back to back around the limit
+      begin
+        wait_cycles(STALE_CYCLES - 150);
+        while (!counted && $realtime < accepted + (STALE_CYCLES + STALE_MARGIN + 40) * clk_period) begin
+          read_register(ADDR_DROPS, data);
+          if (data[15:0] != 16'(symbol_drops)) error($sformatf("DROPS[15:0] is %0d while an orphan estimate waits", data[15:0]));
+          if (data[31:16] == 16'(estimate_drops)) begin
+            old_read = read_accept_time;
+          end else begin
+            counted = 1'b1;
+            if (data[31:16] != 16'(estimate_drops + 1))
+              error($sformatf("DROPS[31:16] went from %0d to %0d on a stale estimate", estimate_drops, data[31:16]));
+            if ($realtime < accepted + STALE_CYCLES * clk_period)
+              error($sformatf("DROPS[31:16] counted the orphan estimate %0d clk cycles after it was accepted", cycles_of($realtime - accepted)));
+          end
+        end
+      end
+    join
+    if (rise < 0)
+      error($sformatf("an orphan estimate was not discarded within %0d clk cycles", STALE_CYCLES + STALE_MARGIN));
+    else if (rise <= STALE_CYCLES)
+      error($sformatf("an orphan estimate was discarded as stale %0d clk cycles after it was accepted", rise));
+    else note($sformatf("stale estimate: irq rose %0d clk cycles after acceptance", rise));
+    if (!counted) error("DROPS[31:16] did not count the stale estimate");
+    else if (rise >= 0 && old_read > accepted + (rise + 4) * clk_period)
+      error($sformatf("DROPS[31:16] still read %0d, %0d clk cycles after EST_ERR reached irq", estimate_drops, int'(cycles_of(old_read - accepted)) - rise));
+    estimate_drops += 1;
+    check_flags(32'h1 << EST_ERR, STICKY, "stale estimate");
+    write_register(ADDR_IRQ_EN, 32'h0);
+
+    next_number = first_symbol(SET_BASE);
+    first = add_burst(SET_BASE, 0, 3, GATE_START, 1'b0);
+    wait_outputs(first + 2, 40000);
+    check_flags(32'h1 << DONE, STICKY, "burst after a stale estimate");
+  endtask
+
+  // Estimates missing, extra, late, with est_last and stale (S1); numbers wrap too.
   task automatic run_pairing();
     int first;
     int item;
@@ -1433,6 +1503,9 @@ module pnc_tb;
     frames[first].variant = HOLD;
     wait_outputs(first + 2, 50000);
     check_flags(32'h1 << DONE, STICKY, "est_last with no next estimate");
+
+    // stale: an estimate whose symbol never comes, with none stored
+    stale_estimate();
   endtask
 
   task automatic run_registers();
