@@ -207,9 +207,11 @@ says what has run and what has not.
        8e64b79). The interface states the discard and the integration notes the estimator's timing. A stored
        symbol whose estimate is skipped before a pause is still paired by number alone, so the integration notes
        keep a rule of 127 numbers for a skipped estimate.
-     - test=errors ends with 20,000 idle cycles with an empty queue, in which no flag or count may move. No bench
-       run yet lets an estimate grow stale.
-     - test=errors passes. The discard itself is not tested yet (open).
+     - test=pairing ends with an orphan estimate that must be discarded no sooner than 19,600 cycles after it is
+       accepted and within 16 more, counted once, and then a burst numbered 130 above it that must come out bin
+       for bin. test=errors ends with 20,000 idle cycles with an empty queue, in which no flag or count may move.
+     - Both pass. The pairing check fails on RTL copies without the discard, with the limit three cycles early or
+       late, or without the count.
    * - T2
      - Sample 0 of a symbol finds no free store in the same ``clk`` cycle in which a new head estimate discards the
        oldest waiting symbol (d > 0). The specification said neither how far DROPS[15:0] rises nor whether the
@@ -218,8 +220,9 @@ says what has run and what has not.
      - Specification gap. The RTL delays the pairing discard by one cycle when an overflow lands in the same
        cycle, so the arriving symbol overflows and DROPS[15:0] counts both. The interface states this (section
        Where requests meet).
-     - Not tested directly. No bench run makes the two events meet in one cycle.
-     - Stated in the interface. Not tested.
+     - Not tested directly. Sample 0 crosses the asynchronous FIFO, so the ports cannot place the two events in
+       one cycle.
+     - Stated in the interface. Not tested (listed in the pending list).
    * - T3
      - The last symbol of a burst carries ``est_last`` and so has no estimate of m + 1. In a burst without gaps
        it becomes ready together with its predecessor and starts after it, about 7,900 cycles after its own
