@@ -109,3 +109,9 @@ max = 9800
 [[goal]]
 figure = "bench_latency_cycles"
 max = 6000
+
+# outline frozen with the RTL: 3:2 at 52% starting utilization, 272.592 x 181.710 um
+[[goal]]
+figure = "die_area_um2"
+min = 49532
+max = 49534
