@@ -11,6 +11,9 @@ THREADS ?= 8
 # Four-state simulation: files list, top, seed, plusargs
 sim_run = $(SIM) sim --threads $(THREADS) -f $(1) --top $(2) --seed $(3) $(4)
 
+# A top-level parameter for sim_run's plusargs: name, value
+sim_param = -G $(1)=$(2)
+
 # The same for a netlist on the kit's cell models: zero delay, no timing checks
 gate_sim_run = $(SIM) sim --threads $(THREADS) -nospecify -f $(1) --top $(2) --seed $(3) $(4)
 
