@@ -48,7 +48,7 @@ early: $(PNR_RESULTS)/placed.def
 	$(SIGNOFF) run $(CONFIG) --early $(PNR_RESULTS)/placed.def -j $(THREADS) --out build/signoff/early
 
 # What every landing must pass
-ci: check-model test-seven-layer bench sim-bench place check-floorplan equiv-placed early
+ci: check-model unit-fft test-seven-layer bench sim-bench place check-floorplan equiv-placed early
 
 # The block from a clean checkout to GDS, the whole sign-off and the project's own checks
 signoff: gds own-checks check-power-sources check-views

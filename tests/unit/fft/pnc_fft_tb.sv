@@ -341,6 +341,8 @@ module pnc_fft_tb;
   // Bank read to bank write of every pass access, against the limit of 10 cycles
   int read_cycles [$];
   int read_to_write = 0;
+  int read_to_write_most = 0;
+  int pass_writes = 0;
 
   always @(negedge clk) begin
     if (reset) begin
@@ -354,6 +356,10 @@ module pnc_fft_tb;
           fail("bank write without a read");
         end else begin
           read_to_write = cycle - read_cycles.pop_front();
+          pass_writes++;
+          if (read_to_write > read_to_write_most) begin
+            read_to_write_most = read_to_write;
+          end
           if (read_to_write > 10) begin
             fail($sformatf("bank read to bank write took %0d cycles", read_to_write));
           end
@@ -463,7 +469,13 @@ module pnc_fft_tb;
     if (stall_percent >= 50 && queue_full_cycles == 0) begin
       fail("the bin queue never filled under back-pressure");
     end
-    $display("FIGURE read_to_write %0d", read_to_write);
+    if (pass_writes == 0) begin
+      fail("no pass write was timed against its read");
+    end
+    if (read_cycles.size() != 0) begin
+      fail($sformatf("%0d pass reads without a write", read_cycles.size()));
+    end
+    $display("FIGURE read_to_write %0d", read_to_write_most);
     $display("FIGURE load_to_first_bin %0d", first_beat_cycle[0] - load_first_cycle[0]);
     if (symbols > 1) begin
       $display("FIGURE start_to_start %0d", start_cycle[symbols-1] - start_cycle[symbols-2]);

@@ -1,5 +1,6 @@
 `timescale 1ns/1ps
-// Store bench: a symbol completes in the cycles around a start, a pairing drop or an overflow
+// Store bench: a symbol completes in the cycles around a start, a pairing drop or an overflow; the flags and
+// counters are read back from the register file
 module pnc_sample_store_tb;
 
   parameter int FFT_PAR = 4;
@@ -68,6 +69,65 @@ module pnc_sample_store_tb;
     .estimate_drop_event  (estimate_drop_event)
   );
 
+  // Register file on lite_clk, clk divided by two
+  logic        lite_clk = 1'b0;
+  logic [11:0] araddr = '0;
+  logic        arvalid = 1'b0;
+  logic        arready;
+  logic [31:0] rdata;
+  logic [1:0]  rresp;
+  logic        rvalid;
+  logic        rready = 1'b0;
+
+  always @(posedge clk) begin
+    lite_clk <= ~lite_clk;
+  end
+
+  pnc_axil_regs regs (
+    .lite_clk             (lite_clk),
+    .lite_reset           (reset),
+    .lite_reset_async     (reset),
+    .clk                  (clk),
+    .reset                (reset),
+    .s_axil_awaddr        (12'd0),
+    .s_axil_awvalid       (1'b0),
+    .s_axil_awready       (),
+    .s_axil_wdata         (32'd0),
+    .s_axil_wstrb         (4'd0),
+    .s_axil_wvalid        (1'b0),
+    .s_axil_wready        (),
+    .s_axil_bresp         (),
+    .s_axil_bvalid        (),
+    .s_axil_bready        (1'b0),
+    .s_axil_araddr        (araddr),
+    .s_axil_arvalid       (arvalid),
+    .s_axil_arready       (arready),
+    .s_axil_rdata         (rdata),
+    .s_axil_rresp         (rresp),
+    .s_axil_rvalid        (rvalid),
+    .s_axil_rready        (rready),
+    .irq                  (),
+    .engine_busy          (1'b0),
+    .sat_event            (1'b0),
+    .overflow_event       (overflow_event),
+    .frame_error_event    (frame_error_event),
+    .estimate_error_event (estimate_error_event),
+    .symbol_drop_event    (symbol_drop_event),
+    .estimate_drop_event  (estimate_drop_event),
+    .symbol_done_event    (1'b0),
+    .enable               (),
+    .scale                (),
+    .n_cp                 (),
+    .n_cp_long            (),
+    .tw_req               (),
+    .tw_write             (),
+    .tw_addr              (),
+    .tw_wdata             (),
+    .tw_ack               (1'b0),
+    .tw_err               (1'b0),
+    .tw_rdata             (64'd0)
+  );
+
   // Estimate queue: every record has est_last set
   int   queue [$];
   logic queue_open = 1'b0;
@@ -108,6 +168,54 @@ module pnc_sample_store_tb;
     end
   end
 
+  // Overflow and the pairing's discard of the head symbol (d > 0) falling due in one clk cycle, and the
+  // cycles of the two flag events
+  int cycle = 0;
+  int same_cycle = 0;
+  int overflow_cycle = -1;
+  int discard_cycle = -1;
+  int double_drop_runs = 0;
+  string double_drop_runs_seen = "";
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!reset && dut.overflow && dut.act && !dut.compare_negative && !dut.compare_zero) begin
+      same_cycle <= same_cycle + 1;
+    end
+    if (!reset && overflow_event) begin
+      overflow_cycle <= cycle;
+    end
+    if (!reset && estimate_error_event) begin
+      discard_cycle <= cycle;
+    end
+  end
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    int waited;
+    @(posedge lite_clk);
+    #0.1;
+    araddr = address;
+    arvalid = 1'b1;
+    rready = 1'b1;
+    waited = 0;
+    while (!arready && waited < 100) begin
+      @(posedge lite_clk);
+      #0.1;
+      waited++;
+    end
+    @(posedge lite_clk);
+    #0.1;
+    arvalid = 1'b0;
+    data = rdata;
+    if (waited == 100 || !rvalid || rresp != 2'b00) begin
+      errors++;
+      $display("FAIL read of 0x%03x: waited %0d, rvalid %0b, rresp %0b", address, waited, rvalid, rresp);
+    end
+    @(posedge lite_clk);
+    #0.1;
+    rready = 1'b0;
+  endtask
+
   task automatic drive(input logic [7:0] number, input int length, input bit last);
     for (int n = 0; n < length; n++) begin
       @(posedge clk);
@@ -135,6 +243,10 @@ module pnc_sample_store_tb;
   task automatic run(input int sweep, input int offset);
     int expected [$];
     int expected_events [5];
+    logic [31:0] drops;
+    logic [31:0] status;
+    logic [31:0] expected_drops;
+    logic [31:0] expected_status;
     loaded.delete();
     queue.delete();
     queue_open = 1'b0;
@@ -146,6 +258,9 @@ module pnc_sample_store_tb;
     for (int k = 0; k < 5; k++) begin
       event_counts[k] = 0;
     end
+    same_cycle = 0;
+    overflow_cycle = -1;
+    discard_cycle = -1;
     drive(8'hee, 1, 1'b1);
     drive(8'd1, 2048, 1'b1);
     case (sweep)
@@ -238,6 +353,32 @@ module pnc_sample_store_tb;
       errors++;
       $display("FAIL sweep %0d offset %0d: events %p, expected %p", sweep, offset, event_counts, expected_events);
     end
+
+    // DROPS counts each dropped symbol and discarded estimate, STATUS holds OVERFLOW, FRAME_ERR and EST_ERR
+    read_register(12'h020, drops);
+    read_register(12'h008, status);
+    expected_drops = {16'(expected_events[4]), 16'(expected_events[3])};
+    expected_status = {26'd0, 1'b0, expected_events[2] != 0, expected_events[1] != 0, expected_events[0] != 0,
+                       2'b00};
+    if (drops !== expected_drops) begin
+      errors++;
+      $display("FAIL sweep %0d offset %0d: DROPS 0x%08x, expected 0x%08x", sweep, offset, drops, expected_drops);
+    end
+    if (status !== expected_status) begin
+      errors++;
+      $display("FAIL sweep %0d offset %0d: STATUS 0x%08x, expected 0x%08x", sweep, offset, status, expected_status);
+    end
+
+    // In one cycle with the overflow, the discard waits a cycle and the arriving symbol overflows
+    if (same_cycle != 0) begin
+      double_drop_runs++;
+      double_drop_runs_seen = {double_drop_runs_seen, $sformatf(" offset %0d DROPS 0x%08x;", offset, drops)};
+      if (discard_cycle != overflow_cycle + 1) begin
+        errors++;
+        $display("FAIL sweep %0d offset %0d: discard event in cycle %0d, overflow event in cycle %0d", sweep,
+                 offset, discard_cycle, overflow_cycle);
+      end
+    end
   endtask
 
   initial begin
@@ -246,6 +387,11 @@ module pnc_sample_store_tb;
         run(sweep, offset);
       end
     end
+    if (double_drop_runs == 0) begin
+      errors++;
+      $display("FAIL no run put an overflow and a pairing discard in one clk cycle");
+    end
+    $display("overflow and pairing discard in one clk cycle:%s", double_drop_runs_seen);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

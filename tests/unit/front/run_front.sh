@@ -34,7 +34,7 @@ for par in 4 8; do
   done
   $verilator --binary --timing --assert -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     -GFFT_PAR=$par --top-module pnc_sample_store_tb --Mdir "$out/obj_store_p$par" -o sim \
-    tests/unit/front/pnc_sample_store_tb.sv rtl/pnc_sample_store.sv rtl/pnc_sram_256x256.sv \
+    tests/unit/front/pnc_sample_store_tb.sv rtl/pnc_sample_store.sv rtl/pnc_sram_256x256.sv rtl/pnc_axil_regs.sv \
     tb/models/fakeram7_256x256.v > "$out/build_store_p$par.log" 2>&1
   log=$out/run_p${par}_store.log
   timeout 600 "$out/obj_store_p$par/sim" > "$log" 2>&1 || true
@@ -44,7 +44,7 @@ for par in 4 8; do
     result=FAIL
     status=1
   fi
-  echo "FFT_PAR=$par store sweeps: $result"
+  echo "FFT_PAR=$par store sweeps: $result, $(grep '^overflow and pairing discard' "$log")"
 done
 $verilator --binary --timing --assert -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --top-module pnc_sample_fifo_tb --Mdir "$out/obj_fifo" -o sim \
