@@ -10,7 +10,7 @@ VIEW_LAYOUT := $(addprefix $(VIEWS_DIR)/,labasa_pnc.v labasa_pnc_slow.spef labas
 VIEW_SDCS := $(addprefix $(VIEWS_DIR)/,func.sdc shift.sdc common.sdc)
 VIEW_FILES := $(VIEWS_DIR)/labasa_pnc.lef $(VIEW_LIBS) $(VIEW_LAYOUT) $(VIEWS_DIR)/labasa_pnc.gds $(VIEW_SDCS)
 
-.PHONY: views check-views
+.PHONY: views check-views check-timing-model
 
 # One session a corner, so that no other corner's delays reach the model
 $(VIEW_LIBS): $(VIEWS_DIR)/labasa_pnc_%.lib: flow/views.tcl $(PNR_COMMON) $(PNR_CONSTRAINTS) $(PNR_RESULTS)/final.odb
@@ -52,14 +52,54 @@ $(VIEWS_DIR)/MANIFEST: flow/views.mk $(VIEW_FILES)
 	    shift.sdc "Scan shift mode, 100 MHz on clk" \
 	    common.sdc "Port drivers, loads and derates, sourced by both modes"; \
 	  echo; \
-	  echo "The kit has one set of extraction rules, so the slow and fast parasitics are the same extraction."; \
-	  echo "The timing models are written from func.sdc without the port drivers, with the 5% derate on cells and"; \
-	  echo "wires and 10% on the SRAMs, whose views are typical only. The mode files place the port budgets at the"; \
-	  echo "mean clock arrival with at_mean_arrival, from the sign-off tool's sdc.tcl. The models hold test_mode and"; \
-	  echo "scan_en at 0, as func.sdc does, so scan shift at the top is timed flat with shift.sdc."; \
+	  echo "The kit has one set of extraction rules, so the slow and fast parasitics are the same extraction, and"; \
+	  echo "the FF timing model has no parasitics of its own."; \
+	  echo; \
+	  echo "The timing models are written one corner a session from func.sdc without the port drivers. Their arcs"; \
+	  echo "count from the clock edge at the clk or fe_clk pin and hold the block's own tree, as a top with propagated"; \
+	  echo "clocks reads them. Setup, hold and recovery arcs hold the 5% derate on cells and wires and 10% on the"; \
+	  echo "SRAMs. Clock-to-output and port-to-port arcs hold no derate and take the top's own 5% cell derate. The"; \
+	  echo "SRAMs have typical views only, so a model figure on a path that starts or ends at an SRAM is an estimate."; \
+	  echo "make check-timing-model holds the SS and FF models to flat timing of the final netlist and counts those"; \
+	  echo "figures."; \
+	  echo; \
+	  echo "The AXI4-Lite ports relate to clk, since lite_clk is divided inside, and count from the clk edge that"; \
+	  echo "starts a lite_clk cycle. rst_n and fe_rst_n have no hold or removal arcs, since func.sdc takes hold off"; \
+	  echo "their paths. Their two-period bounds are not carried. They get a recovery arc against their clock pin and"; \
+	  echo "early and late arcs to the handshake outputs, so the top sets the bounds and the hold false paths itself."; \
+	  echo; \
+	  echo "The mode files place the port budgets at the mean clock arrival with at_mean_arrival, from the sign-off"; \
+	  echo "tool's sdc.tcl. The models hold test_mode and scan_en at 0, as func.sdc does, so scan shift at the top"; \
+	  echo "is timed flat with shift.sdc."; \
 	} > $@
 
 views: $(VIEWS_DIR)/MANIFEST
 
 check-views: $(VIEW_FILES)
 	$(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) -exit checks/check_views.tcl
+
+# Timing models at SS and FF against flat timing of the final netlist. A copy of
+# a model can be checked by naming it here.
+MODEL_LIB_SLOW ?= $(VIEWS_DIR)/labasa_pnc_slow.lib
+MODEL_LIB_FAST ?= $(VIEWS_DIR)/labasa_pnc_fast.lib
+MODEL_CHECK_DIR ?= $(VIEWS_DIR)/model_check
+# 3 ps either way. The tables are read to 0.1 ps, and a lost derate or clock
+# buffer moves a port's figure by 6 ps or more.
+MODEL_CHECK_TOLERANCE ?= 3
+# The models' delay arcs carry no derate. The top puts its own 5% cell derate on
+# them, as common.sdc does here, so the check does too.
+MODEL_CHECK_DERATE ?= 0.05
+model_compare = $(PYTHON) checks/compare_timing_model.py --lib $(1) --flat $(MODEL_CHECK_DIR)/flat_ports_$(2).tsv \
+  --tolerance $(MODEL_CHECK_TOLERANCE) --delay-derate $(MODEL_CHECK_DERATE) --details $(MODEL_CHECK_DIR)/compare_$(2).tsv
+
+$(MODEL_CHECK_DIR)/flat_ports_%.tsv: checks/check_timing_model.tcl $(PNR_COMMON) $(PNR_CONSTRAINTS) $(PNR_RESULTS)/final.odb
+	mkdir -p $(MODEL_CHECK_DIR)
+	MODEL_CHECK_CORNER=$* MODEL_CHECK_FIGURES=$@ $(PNR) -no_init -no_splash -threads $(VIEWS_THREADS) -exit \
+	  -log $(MODEL_CHECK_DIR)/flat_$*.log checks/check_timing_model.tcl
+
+check-timing-model: checks/compare_timing_model.py $(MODEL_LIB_SLOW) $(MODEL_LIB_FAST) \
+  $(MODEL_CHECK_DIR)/flat_ports_slow.tsv $(MODEL_CHECK_DIR)/flat_ports_fast.tsv
+	status=0; \
+	$(call model_compare,$(MODEL_LIB_SLOW),slow) || status=1; \
+	$(call model_compare,$(MODEL_LIB_FAST),fast) || status=1; \
+	exit $$status
