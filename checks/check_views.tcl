@@ -1,4 +1,4 @@
-# Hand-off views against the routed layout: abstract pins and layers, Liberty ports
+# Hand-off views against the routed layout: every file, abstract pins and layers, Liberty ports
 
 source flow/settings.tcl
 set views_dir [setting VIEWS_DIR build/views]
@@ -42,6 +42,20 @@ proc compare_names {name expected found} {
   result $name [expr {![llength $missing] && ![llength $extra]}] \
     "[llength $found] of [llength $expected] ports, missing {[lrange $missing 0 9]}, extra {[lrange $extra 0 9]}"
 }
+
+# Every hand-off file, none empty
+set expected [list $design.lef $design.v $design.gds ${design}_slow.spef ${design}_fast.spef func.sdc shift.sdc common.sdc]
+foreach corner {slow typical fast} {
+  lappend expected ${design}_$corner.lib
+}
+set missing_files {}
+foreach name $expected {
+  if {![file isfile $views_dir/$name] || [file size $views_dir/$name] == 0} {
+    lappend missing_files $name
+  }
+}
+result "files" [expr {![llength $missing_files]}] \
+  "[expr {[llength $expected] - [llength $missing_files]}] of [llength $expected] in $views_dir, missing or empty {$missing_files}"
 
 # Placed ports, from the routed layout
 if {[catch {

@@ -1,0 +1,120 @@
+# Bad inputs for the project's own checks: copies of the layout's files, each with one fault
+import argparse
+import os
+import re
+import shutil
+import sys
+
+import klayout.db as db
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--pnr", default="build/pnr", help="the routed layout's results")
+parser.add_argument("--views", default="build/views")
+parser.add_argument("--rtl", default="rtl")
+parser.add_argument("--lyt", required=True, help="the platform's KLayout technology, for the M8 layer number")
+parser.add_argument("--out", default="build/negative")
+parser.add_argument("--turned-macro", default="u_fft.u_bank_b1.u_macro")
+parser.add_argument("--si-flop", default="u_fft.u_bin_out.beat_count[1]$_SDFFE_PP0P_")
+parser.add_argument("--se-flop", default="u_fft.u_bin_out.beat_count[0]$_SDFFE_PP0P_")
+parser.add_argument("--missing-view", default="labasa_pnc_fast.spef")
+parser.add_argument("--bump-shift", type=float, default=5.0, help="um to the east")
+args = parser.parse_args()
+
+
+def fail(message):
+    print(f"FAIL  {message}")
+    sys.exit(1)
+
+
+def replace_once(text, old, new, where):
+    if text.count(old) != 1:
+        fail(f"{where}: found {text.count(old)} times, wanted once: {old!r}")
+    return text.replace(old, new)
+
+
+def instance_statement(text, name):
+    start = text.find(f"\\{name} ")
+    if start < 0:
+        fail(f"no instance {name} in the netlist")
+    start = text.rfind("\n", 0, start) + 1
+    return text[start:text.index(";", start) + 1]
+
+
+pnr_out = os.path.join(args.out, "pnr")
+os.makedirs(pnr_out, exist_ok=True)
+
+# Floorplan: one south-row macro mirrored, its clock pins facing the die's edge
+shutil.copy2(os.path.join(args.pnr, "floorplan.def"), pnr_out)
+text = open(os.path.join(args.pnr, "placed.def")).read()
+line = re.search(rf"^\s*- {re.escape(args.turned_macro)} \S+ \+ FIXED \( \d+ \d+ \) (\w+) .*$", text, re.M)
+if not line or line.group(1) != "N":
+    fail(f"{args.turned_macro} is not placed N in placed.def")
+text = replace_once(text, line.group(0), line.group(0).replace(") N +", ") FS +"), "placed.def")
+open(os.path.join(pnr_out, "placed.def"), "w").write(text)
+print(f"pnr/placed.def: {args.turned_macro} turned from N to FS")
+
+# Power sources: every bump moved east, on the same grid
+shutil.copy2(os.path.join(args.pnr, "pdn.def"), pnr_out)
+rows = []
+for row in open(os.path.join(args.pnr, "bumps.txt")):
+    fields = row.split()
+    if len(fields) == 4:
+        fields[1] = f"{float(fields[1]) + args.bump_shift:.3f}"
+    rows.append(" ".join(fields))
+open(os.path.join(pnr_out, "bumps.txt"), "w").write("\n".join(rows) + "\n")
+print(f"pnr/bumps.txt: {len(rows)} bumps moved {args.bump_shift} um east")
+
+# GDS: one square on M8 in the top cell
+layer_map = open(args.lyt).read()
+m8 = re.search(r"'M8\s*:\s*(\d+)/(\d+)'", layer_map)
+if not m8:
+    fail(f"no M8 in the layer map of {args.lyt}")
+layout = db.Layout()
+layout.read(os.path.join(args.pnr, "labasa_pnc.gds"))
+top = layout.top_cells()[0]
+layer = layout.layer(int(m8.group(1)), int(m8.group(2)))
+top.shapes(layer).insert(db.DBox(20.0, 20.0, 22.0, 22.0))
+layout.write(os.path.join(pnr_out, "labasa_pnc.gds"))
+print(f"pnr/labasa_pnc.gds: a 2 um square on M8 ({m8.group(1)}/{m8.group(2)}) at (20, 20) um in {top.name}")
+
+# Netlists: one scan flop's SI from its own D net, another's SE from the
+# s_axis_tvalid input buffer, which the shift bench holds low
+text = open(os.path.join(args.pnr, "labasa_pnc.v")).read()
+statement = instance_statement(text, args.si_flop)
+data_net = re.search(r"\.D\(([^()]*)\)", statement).group(1)
+si_net = re.search(r"\.SI\(([^()]*)\)", statement).group(1)
+changed = statement.replace(f".SI({si_net})", f".SI({data_net})")
+open(os.path.join(args.out, "netlist_si.v"), "w").write(replace_once(text, statement, changed, "netlist"))
+print(f"netlist_si.v: {args.si_flop} SI from {data_net}, was {si_net}")
+
+buffer = re.search(r"\.A\(s_axis_tvalid\),\s*\.Y\(([^()]*)\)\)", text)
+if not buffer:
+    fail("no buffer on s_axis_tvalid")
+statement = instance_statement(text, args.se_flop)
+se_net = re.search(r"\.SE\(([^()]*)\)", statement).group(1)
+changed = statement.replace(f".SE({se_net})", f".SE({buffer.group(1)})")
+open(os.path.join(args.out, "netlist_se.v"), "w").write(replace_once(text, statement, changed, "netlist"))
+print(f"netlist_se.v: {args.se_flop} SE from {buffer.group(1)}, was {se_net}")
+
+# RTL: bvalid left out of the lite reset
+rtl_out = os.path.join(args.out, "rtl")
+os.makedirs(rtl_out, exist_ok=True)
+for name in os.listdir(args.rtl):
+    shutil.copy2(os.path.join(args.rtl, name), rtl_out)
+path = os.path.join(rtl_out, "pnc_axil_regs.sv")
+text = open(path).read()
+text = replace_once(text, "      write_store_pending <= 1'b0;\n      bvalid <= 1'b0;\n",
+                    "      write_store_pending <= 1'b0;\n", "pnc_axil_regs.sv")
+open(path, "w").write(text)
+print("rtl/pnc_axil_regs.sv: no reset of bvalid")
+
+# Views: the folder's files without one
+views_out = os.path.join(args.out, "views")
+os.makedirs(views_out, exist_ok=True)
+names = sorted(name for name in os.listdir(args.views) if os.path.isfile(os.path.join(args.views, name)))
+if args.missing_view not in names:
+    fail(f"no {args.missing_view} in {args.views}")
+for name in names:
+    if name != args.missing_view:
+        shutil.copy2(os.path.join(args.views, name), views_out)
+print(f"views: {len(names) - 1} of {len(names)} files, without {args.missing_view}")

@@ -1,0 +1,142 @@
+The project's own checks on bad inputs
+======================================
+
+Every check of our own must be seen to fail once. The model and pairing checks were, as the design review's table
+says, and this run covers the other eight. Each ran on a bad input (a copy with one fault, or a limit under the
+measured figure) and then on the good one, against the routed layout in ``build/pnr`` that the second whole
+sign-off checked (commit fd3350e). ``checks/make_bad_inputs.py`` makes the copies under ``build/negative``:
+
+.. code-block:: text
+
+   $PYTHON_EXE checks/make_bad_inputs.py --lyt $FLOW_HOME/platforms/asap7/KLayout/asap7.lyt --out build/negative
+
+The layout checks and ``check-views`` ran as their rule's command rather than through make. In this checkout
+every flow script is newer than the layout, and ``make -n check-floorplan`` shows make starting again from
+synthesis. ``check-power-sources`` ran as its rule's two commands with the result in ``build/negative``, because the
+rule writes a fixed file in ``build/``. Exit status 2 below is make's own, after the recipe exited 1.
+
+=================== ================================================================ ====== ==========
+Check               Bad input                                                        Exit   Good input
+=================== ================================================================ ====== ==========
+check-floorplan     ``u_fft.u_bank_b1.u_macro`` placed FS instead of N               1      pass
+check-clock-tree    clk insertion limit 280 ps, against 290.1 ps measured            1      pass
+check-gds-layers    a 2 um square on M8 (80/0) in the top cell                       1      pass
+scan-shift          one flop's SI from its own D net                                 2      pass
+scan-shift          another flop's SE from the ``s_axis_tvalid`` input buffer        2      pass
+reset-x             no reset of ``bvalid`` in the AXI4-Lite write responses          2      pass
+vt-mix              ``MAX_SLVT_PERCENT=3``, against 3.59% measured                   2      pass
+check-views         the views folder without ``labasa_pnc_fast.spef``                1 *    pass
+check-power-sources every bump moved 5 um east                                       1      pass
+=================== ================================================================ ====== ==========
+
+\* after the fix to the views check below. Before it, the same input passed.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+   $ PNR_RESULTS=build/negative/pnr openroad -no_init -no_splash -exit checks/check_floorplan.tcl
+   pass  keep-outs: 14 macros with a 2.0 um halo, 0 cells or rows inside one, 7 of 7 pin channels under soft blockages (7 expected)
+   FAIL  macro orientation: wrong: u_fft.u_bank_b1.u_macro MX
+   pass  pin edges: 436 ports on their edges
+   7 passed, 1 failed
+
+Clock tree
+----------
+
+``build/negative/clock`` holds links to the routed DEF and both parasitics files, so that the SDC the check writes
+lands there and not in ``build/pnr``. Only the ``func`` mode measures insertion, so the bad run is that mode alone.
+
+.. code-block:: text
+
+   $ CLOCK_CHECK_MODE=func CLOCK_MAX_INSERTION=280 PNR_RESULTS=build/negative/clock \
+       openroad -no_init -no_splash -threads 4 -exit checks/clock_tree.tcl
+   pass  clk macros: 14 macro clock pins, 14 expected
+   FAIL  clk insertion: 9351 flops, mean 253.3, latest 290.1 ps; 14 macros, mean 224.8, latest 248.8 ps; limit 280 ps
+   pass  lite_clk insertion: 213 flops, mean 245.6, latest 315.1 ps from the clk pin through the divider; limit 420 ps
+   6 passed, 1 failed
+
+The good runs, ``func`` and ``shift`` at the default limits, gave 7 and 2 passed.
+
+GDS layers
+----------
+
+.. code-block:: text
+
+   $ $PYTHON_EXE checks/check_gds_layers.py --lyt $FLOW_HOME/platforms/asap7/KLayout/asap7.lyt \
+       --gds build/negative/pnr/labasa_pnc.gds
+         M8 (80/0): 1 shapes, the first at (20,20;22,22)
+   FAIL  labasa_pnc: 1 shapes above M7
+
+Scan shift
+----------
+
+We broke the chains twice. A wrong SI stops the chain trace ahead of the simulation, and a wrong SE passes the trace
+and reaches the shift simulation.
+
+.. code-block:: text
+
+   $ make scan-shift CHECK_NETLIST=build/negative/netlist_si.v CHECKS_DIR=build/negative/checks_si THREADS=4
+   FAIL  chain 14 runs into AO32x1_ASAP7_75t_L _094432_ at net _049780_
+   make: *** [checks/checks.mk:16: scan-chains] Error 1
+
+   $ make scan-shift CHECK_NETLIST=build/negative/netlist_se.v CHECKS_DIR=build/negative/checks_se THREADS=4
+      13    640      0          0  pass
+      14    639      1        256  FAIL from bit 0
+      15    640      0          0  pass
+   15 passed, 1 failed
+   ERROR: checks/scan_shift_tb.sv:118: SCAN FAIL
+   make: *** [checks/checks.mk:27: scan-shift] Error 1
+
+Unknown after reset
+-------------------
+
+.. code-block:: text
+
+   $ make reset-x RESET_X_RTL=build/negative/rtl CHECKS_DIR=build/negative/checks THREADS=4
+   23.660 ns, rst_n 1, fe_rst_n 1: s_axis_tready 0 est_ready 1 m_axis_tvalid 0 m_axis_tlast 0 awready 0 wready 0 bvalid x arready 0 rvalid 0 irq 0
+   604 checks, 577 with an unknown control output
+   ERROR: checks/reset_x_tb.sv:114: RESET X FAIL
+   make: *** [checks/checks.mk:38: reset-x] Error 1
+
+Threshold mix
+-------------
+
+.. code-block:: text
+
+   $ make vt-mix MAX_SLVT_PERCENT=3
+   SLVT        2276   3.59%
+   all        63456, and 14 macros
+   FAIL  SLVT is 3.59% of cells, over 3.0%
+   make: *** [checks/checks.mk:45: vt-mix] Error 1
+
+Views
+-----
+
+The first run on the folder without ``labasa_pnc_fast.spef`` passed (9 passed, 0 failed). The script read only
+the abstract and the three timing models, and left the other files to make's prerequisites, which rebuild a missing
+file instead of failing. We added an item that fails when any of the eleven hand-off files is missing or empty.
+
+.. code-block:: text
+
+   $ VIEWS_DIR=build/negative/views openroad -no_init -no_splash -threads 4 -exit checks/check_views.tcl
+   FAIL  files: 10 of 11 in build/negative/views, missing or empty {labasa_pnc_fast.spef}
+   pass  abstract loads: build/negative/views/labasa_pnc.lef with asap7_tech_1x_201209.lef
+   9 passed, 1 failed
+
+On ``build/views`` the changed script gave 10 passed.
+
+Power sources
+-------------
+
+.. code-block:: text
+
+   $ tclsh signoff/bumps.tcl build/negative/pnr/bumps.txt build/negative/pnr/pdn.def > build/negative/power_sources_check.toml \
+       && diff -q build/negative/power_sources_check.toml signoff/labasa_pnc.power.toml
+   Files build/negative/power_sources_check.toml and signoff/labasa_pnc.power.toml differ
+
+The same commands on the files in ``build/pnr`` found no difference.
+
+Not run through make: ``check-floorplan``, ``check-clock-tree``, ``check-gds-layers``, ``check-views`` and
+``check-power-sources``. Their rules' commands ran instead, as shown above.
