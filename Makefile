@@ -16,6 +16,7 @@ include flow/route.mk
 include flow/views.mk
 include flow/eco.mk
 include checks/checks.mk
+include flow/pins.mk
 include signoff/signoff.mk
 include tests/unit/control/control.mk
 include tests/unit/fft/fft.mk
@@ -51,7 +52,7 @@ early: $(PNR_RESULTS)/placed.def
 ci: check-model unit-fft test-seven-layer bench sim-bench place check-floorplan equiv-placed early
 
 # The block from a clean checkout to GDS, the whole sign-off and the project's own checks
-signoff: gds own-checks check-power-sources check-views
+signoff: gds own-checks check-power-sources check-pin-table check-views check-timing-model
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out build/signoff/labasa_pnc
 
 clean:

@@ -111,31 +111,19 @@ run.
 Pins
 ----
 
-Signal pins are on M4 on the west and east edges and on M5 on the south edge. The north edge has none. Positions
-are on the die of the first placement, 272.754 x 181.710 um, from its lower-left corner. The outline is fixed at
+Signal pins are on M4 on the west and east edges and on M5 on the south edge. The north edge has none. The
+samples and estimates enter on the west edge, below the north row of macros, and the bins leave on the east edge,
+facing the FFT. The clocks, the AXI4-Lite ports, the resets and the test ports are on the south edge, west of the
+twiddle macros, with ``fe_clk`` near the south-west corner and ``clk`` east of the others. The outline is fixed at
 RTL freeze.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 60 30
+The table below is written from the final layout's DEF by ``make pin-table``, and ``make check-pin-table`` fails
+when the committed table no longer matches the layout.
 
-   * - Edge
-     - Ports
-     - Position
-   * - West
-     - ``s_axis_*`` and ``est_*``
-     - y 2.2 to 93.5 um, below the north row of macros
-   * - East
-     - ``m_axis_*``
-     - y 46.2 to 135.5 um, facing the FFT
-   * - South
-     - ``fe_clk``, then the AXI4-Lite ports, ``irq``, ``rst_n``, ``fe_rst_n``, ``lite_phase`` and the test
-       ports (``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``), then ``clk``
-     - ``fe_clk`` at x 5.1 um, ``clk`` at x 99.5 um, the others in x 8.2 to 93.5 um, west of the twiddle
-       macros
+.. include:: pins.rst
 
-Within each range the pin placer sets the order, so the pins of one bus need not be adjacent. The scan ports keep
-chain order, each ``scan_in`` beside its ``scan_out``.
+The pin placer sets the order within each edge's range, so the pins of one bus need not be adjacent and most buses
+have no uniform pitch. The scan ports keep chain order, each ``scan_in`` beside its ``scan_out``.
 
 Test
 ----
