@@ -103,6 +103,105 @@ define_pdn_grid -name macros -macro -cells $macro_masters -halo [list $macro_hal
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+# Edge strips. Where a rail's outer bump column stands more than a quarter
+# pitch from the core edge (VSS has 34 um on both sides of this die), the
+# edge macros' current has to cross that strip on M6 to reach a bump. Each
+# M6 strap of the rail there gets a second one in the gap above it, joined
+# to the rail's M5 and M7 straps with the grid's own vias. With 5 um M6
+# pitch alone the east banks' VSS drop was 2.46% against 1.57% on VDD.
+proc rail_shapes {net layer} {
+  set shapes {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+        lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc rail_via {net bottom top} {
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL"} {
+        continue
+      }
+      if {[[$via getBottomLayer] getName] eq $bottom && [[$via getTopLayer] getName] eq $top} {
+        return $via
+      }
+    }
+  }
+  error "no $bottom to $top via on [$net getName]"
+}
+
+proc add_edge_straps {block rail other x_low x_high} {
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set net [$block findNet $rail]
+  set core_width [[$block getCoreArea] dx]
+  set own {}
+  foreach box [rail_shapes $net M6] {
+    if {[lindex $box 2] - [lindex $box 0] > 3 * $core_width / 4} {
+      lappend own $box
+    }
+  }
+  set others {}
+  foreach box [rail_shapes [$block findNet $other] M6] {
+    if {[lindex $box 2] - [lindex $box 0] > 3 * $core_width / 4} {
+      lappend others [lindex $box 1]
+    }
+  }
+  set others [lsort -integer $others]
+  set straps_m7 [rail_shapes $net M7]
+  set straps_m5 [rail_shapes $net M5]
+  set via_m6 [rail_via $net M6 M7]
+  set via_m5 [rail_via $net M5 M6]
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set x_a [expr {round($x_low * $dbu)}]
+  set x_b [expr {round($x_high * $dbu)}]
+  set wire [odb::dbSWire_create $net ROUTED]
+  set added 0
+  foreach strap [lsort -integer -index 1 $own] {
+    lassign $strap - y_a - y_b
+    set index [lsearch -integer -sorted -bisect $others $y_b]
+    if {$index + 1 >= [llength $others]} {
+      continue
+    }
+    set next [lindex $others [expr {$index + 1}]]
+    set width [expr {$y_b - $y_a}]
+    set low [expr {($y_b + $next - $width) / 2}]
+    set low [expr {$low - $low % 2}]
+    set high [expr {$low + $width}]
+    odb::dbSBox_create $wire $m6 $x_a $low $x_b $high STRIPE
+    set middle [expr {($low + $high) / 2}]
+    foreach box $straps_m7 {
+      lassign $box left - right -
+      if {$left >= $x_a && $right <= $x_b} {
+        odb::dbSBox_create $wire $via_m6 [expr {($left + $right) / 2}] $middle STRIPE
+      }
+    }
+    foreach box $straps_m5 {
+      lassign $box left bottom right top
+      if {$left >= $x_a && $right <= $x_b && $bottom <= $low && $top >= $high} {
+        odb::dbSBox_create $wire $via_m5 [expr {($left + $right) / 2}] $middle STRIPE
+      }
+    }
+    incr added
+  }
+  puts [format "pdn: %d extra %s M6 straps from %.1f to %.1f um" $added $rail $x_low $x_high]
+}
+
+foreach rail {VDD VSS} other {VSS VDD} shift [list 0 [expr {$bump_pitch / 2}]] {
+  set columns [bump_lines [expr {$bump_x + $shift}] $left $right]
+  if {[lindex $columns 0] - $left > $bump_pitch / 4} {
+    add_edge_straps $block $rail $other $left [expr {[lindex $columns 0] + $bump_pad / 2}]
+  }
+  if {$right - [lindex $columns end] > $bump_pitch / 4} {
+    add_edge_straps $block $rail $other [expr {[lindex $columns end] - $bump_pad / 2}] $right
+  }
+}
+
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
