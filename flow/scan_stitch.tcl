@@ -58,20 +58,78 @@ set next_stage [synchronizer_pairs $block $flops]
 set first_stages [dict keys $next_stage]
 set paired [dict values $next_stage]
 
-# Units of one flop, or a first stage and the stage it feeds
+# Clock of a flop: the clock ports and registers found by walking back from
+# its clock pin through clock gates, buffers and the clock muxes' inputs
+proc clock_sources {flop} {
+  set sources {}
+  set seen {}
+  set nets [list [[$flop findITerm CLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || $net in $seen} {
+      continue
+    }
+    lappend seen $net
+    foreach port [$net getBTerms] {
+      lappend sources [list port [$port getName]]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend sources [list register $inst]
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A A1 B1 CLK}} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return $sources
+}
+
+# A mux that passes clk or another clock counts as the other clock
+proc clock_domain {sources} {
+  if {[list port fe_clk] in $sources} {
+    return fe_clk
+  }
+  foreach source $sources {
+    if {[lindex $source 0] eq "register"} {
+      return lite_clk
+    }
+  }
+  return clk
+}
+
+# Units of one flop, or a first stage and the stage it feeds, with their clock
 set units {}
+set dividers {}
 foreach flop $flops {
   if {$flop in $paired} {
     continue
   }
+  set sources [clock_sources $flop]
+  set domain [clock_domain $sources]
+  foreach source $sources {
+    if {[lindex $source 0] eq "register"} {
+      lappend dividers [lindex $source 1]
+    }
+  }
   if {[dict exists $next_stage $flop]} {
     set second [dict get $next_stage $flop]
     lassign [center $second] x y
-    lappend units [list $x $y [list $flop $second]]
+    lappend units [list $x $y [list $flop $second] $domain]
   } else {
     lassign [center $flop] x y
-    lappend units [list $x $y [list $flop]]
+    lappend units [list $x $y [list $flop] $domain]
   }
+}
+set dividers [lsort -unique $dividers]
+foreach divider $dividers {
+  puts "scan stitch: [$divider getName] clocks a domain and ends its chain"
 }
 set flop_count [llength $flops]
 puts "scan stitch: $flop_count flops, [llength $first_stages] synchronizer first stages"
@@ -87,7 +145,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chain_order [list $x $chain]
 }
 set chain_order [lsort -integer -index 0 $chain_order]
-set units [lsort -integer -index 0 $units]
+
+# Each clock's flops stay together, so that a link joins two flops of one
+# tree branch wherever it can. The clocks follow each other in order of
+# their flops' mean x, and each clock's flops in ascending x.
+set domains {}
+foreach unit $units {
+  dict lappend domains [lindex $unit 3] [lindex $unit 0]
+}
+set domain_order {}
+dict for {domain xs} $domains {
+  lappend domain_order [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $domain]
+  puts "scan stitch: [llength $xs] units on $domain"
+}
+set ordered {}
+foreach entry [lsort -integer -index 0 $domain_order] {
+  set domain [lindex $entry 1]
+  lappend ordered {*}[lsort -integer -index 0 [lsearch -all -inline -exact -index 3 $units $domain]]
+}
+set units $ordered
 
 set index 0
 for {set strip 0} {$strip < $scan_chains} {incr strip} {
@@ -102,12 +178,34 @@ for {set strip 0} {$strip < $scan_chains} {incr strip} {
     incr index
   }
 
-  # Up the west half of the strip and down the east half, so the chain
-  # starts and ends at the south edge where its ports are
-  set members [lsort -integer -index 0 $members]
-  set half [expr {[llength $members] / 2}]
-  set order [concat [lsort -integer -index 1 [lrange $members 0 $half-1]] \
-                    [lsort -integer -decreasing -index 1 [lrange $members $half end]]]
+  # Each clock's share of the strip goes up its west half and down its east
+  # half, so the chain starts and ends at the south edge where its ports are
+  set order {}
+  set divider_units {}
+  set member_domains {}
+  foreach unit $members {
+    if {[lindex $unit 3] ni $member_domains} {
+      lappend member_domains [lindex $unit 3]
+    }
+  }
+  foreach domain $member_domains {
+    set share [lsort -integer -index 0 [lsearch -all -inline -exact -index 3 $members $domain]]
+    set half [expr {[llength $share] / 2}]
+    lappend order {*}[lsort -integer -index 1 [lrange $share 0 $half-1]] \
+                     {*}[lsort -integer -decreasing -index 1 [lrange $share $half end]]
+  }
+
+  # The divider register is clocked at the root, ahead of every leaf, so it
+  # goes last: the link into it then gains hold margin instead of losing it
+  foreach unit $order {
+    if {[lsearch -exact $dividers [lindex $unit 2 0]] >= 0} {
+      lappend divider_units $unit
+    }
+  }
+  foreach unit $divider_units {
+    set order [lsearch -all -inline -not -exact $order $unit]
+    lappend order $unit
+  }
 
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   if {$previous eq "NULL"} {
