@@ -147,21 +147,55 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set chain_order [lsort -integer -index 0 $chain_order]
 
 # Each clock's flops stay together, so that a link joins two flops of one
-# tree branch wherever it can. The clocks follow each other in order of
-# their flops' mean x, and each clock's flops in ascending x.
-set domains {}
+# tree branch wherever it can. The flops of clk, by far the most, run in
+# ascending x. Those of each other clock are cut into pieces of at most
+# 300, in ascending x, and each piece goes into that order at its clock's
+# mean x, at least one chain length after the previous piece. Every chain
+# then holds some clk flops, which start and end it, since the scan ports
+# are timed on clk in function too.
+set chain_length [expr {int(ceil(double($flop_count) / $scan_chains))}]
+set piece_limit 300
+set ordered [lsort -integer -index 0 [lsearch -all -inline -exact -index 3 $units clk]]
+puts "scan stitch: [llength $ordered] units on clk"
+set other_domains {}
 foreach unit $units {
-  dict lappend domains [lindex $unit 3] [lindex $unit 0]
+  if {[lindex $unit 3] ne "clk"} {
+    dict lappend other_domains [lindex $unit 3] $unit
+  }
 }
-set domain_order {}
-dict for {domain xs} $domains {
-  lappend domain_order [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $domain]
-  puts "scan stitch: [llength $xs] units on $domain"
-}
-set ordered {}
-foreach entry [lsort -integer -index 0 $domain_order] {
-  set domain [lindex $entry 1]
-  lappend ordered {*}[lsort -integer -index 0 [lsearch -all -inline -exact -index 3 $units $domain]]
+set inserted {}
+dict for {domain members} $other_domains {
+  set members [lsort -integer -index 0 $members]
+  set xs [lsearch -all -inline -index 0 -subindices $members *]
+  set mean_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set pieces [expr {int(ceil(double([llength $members]) / $piece_limit))}]
+  set size [expr {int(ceil(double([llength $members]) / $pieces))}]
+  puts "scan stitch: [llength $members] units on $domain, $pieces pieces, mean x [expr {$mean_x / 1000.0}] um"
+  for {set piece 0} {$piece < $pieces} {incr piece} {
+    set position 0
+    while {$position < [llength $ordered] && [lindex $ordered $position 0] < $mean_x} {
+      incr position
+    }
+    # keep a chain length of clk flops between any two pieces
+    while {1} {
+      set clear 1
+      foreach other $inserted {
+        if {abs($position - $other) < $chain_length + $piece_limit} {
+          set clear 0
+          set position [expr {$other + $chain_length + $piece_limit}]
+        }
+      }
+      if {$clear} {
+        break
+      }
+    }
+    if {$position > [llength $ordered]} {
+      error "no room for a piece of $domain scan flops between clk flops"
+    }
+    set ordered [linsert $ordered $position {*}[lrange $members [expr {$piece * $size}] [expr {($piece + 1) * $size - 1}]]]
+    set inserted [lmap other $inserted {expr {$other >= $position ? $other + $size : $other}}]
+    lappend inserted $position
+  }
 }
 set units $ordered
 
@@ -178,22 +212,30 @@ for {set strip 0} {$strip < $scan_chains} {incr strip} {
     incr index
   }
 
-  # Each clock's share of the strip goes up its west half and down its east
-  # half, so the chain starts and ends at the south edge where its ports are
-  set order {}
-  set divider_units {}
+  # The clk flops of the strip go up its west half and down its east half,
+  # so the chain starts and ends at the south edge where its ports are. The
+  # other clocks' flops come in the middle, each clock's share going up and
+  # down in the same way.
+  set clk_share [lsort -integer -index 0 [lsearch -all -inline -exact -index 3 $members clk]]
+  if {[llength $clk_share] < 2} {
+    error "chain $chain holds fewer than two clk flops"
+  }
+  set half [expr {[llength $clk_share] / 2}]
+  set order [lsort -integer -index 1 [lrange $clk_share 0 $half-1]]
   set member_domains {}
   foreach unit $members {
-    if {[lindex $unit 3] ni $member_domains} {
+    if {[lindex $unit 3] ni [concat clk $member_domains]} {
       lappend member_domains [lindex $unit 3]
     }
   }
   foreach domain $member_domains {
     set share [lsort -integer -index 0 [lsearch -all -inline -exact -index 3 $members $domain]]
-    set half [expr {[llength $share] / 2}]
-    lappend order {*}[lsort -integer -index 1 [lrange $share 0 $half-1]] \
-                     {*}[lsort -integer -decreasing -index 1 [lrange $share $half end]]
+    set middle [expr {[llength $share] / 2}]
+    lappend order {*}[lsort -integer -index 1 [lrange $share 0 $middle-1]] \
+                     {*}[lsort -integer -decreasing -index 1 [lrange $share $middle end]]
   }
+  lappend order {*}[lsort -integer -decreasing -index 1 [lrange $clk_share $half end]]
+  set divider_units {}
 
   # The divider register is clocked at the root, ahead of every leaf, so it
   # goes last: the link into it then gains hold margin instead of losing it
