@@ -309,9 +309,10 @@ Each of the flops that become scan flops adds 0.0729 um2::
 
 The floorplan script then snaps the core to whole rows and sites. Synthesis's total of 23,750.6 um2 holds the
 macros at their Liberty area of 15,823.3 um2, so its standard cells take 7,927 um2, the figure that the floorplan
-counts. With 10,220 flops this gives a die of 272.754 x 181.710 um, a core of 268.434 x 177.390 um and
-52.03% at the floorplan (run record, First placement of the full netlist). Repair brought the standard cells to
-8,953 um2 in the same run. The outline is frozen at RTL freeze. Coordinates below are on the die, from its
+counts. The first placement of the full netlist, with 10,220 flops, gave a die 272.754 um wide (run record,
+First placement of the full netlist). The frozen RTL has 10,236 flops and gives a die of 272.592 x 181.710 um,
+a core of 268.272 x 177.390 um and 52.02% at the floorplan, and this outline is frozen with the RTL (run record,
+RTL freeze). Coordinates below are on the die, from its
 lower-left corner, and the floorplan script computes them from the die it is given.
 
 Macro placement
@@ -395,8 +396,8 @@ Pin edges
      - 75
      - M4
    * - South
-     - ``fe_clk`` at x 5.1 in the south-west, ``clk`` at x 99.5 (6 um west of ``u_leg_1``), and the AXI4-Lite
-       ports, ``irq``, ``rst_n``, ``fe_rst_n``, ``lite_phase`` and the test ports in x 8.2 to 93.5
+     - ``fe_clk`` at x 5.1 in the south-west, ``clk`` at x 98.9 (6 um west of ``u_leg_1``), and the AXI4-Lite
+       ports, ``irq``, ``rst_n``, ``fe_rst_n``, ``lite_phase`` and the test ports in x 8.2 to 92.9
      - 146
      - M5
 
@@ -427,8 +428,8 @@ The modem feeds the block from bumps on a 50 um lattice for each rail, the VSS l
 takes the one that gives the rail with fewer bumps the most, then the one that leaves the narrowest strip without
 a bump along an edge. On this die the VDD origin is (11.5, 3.5) um, which gives 24 VDD and 20 VSS bumps. The
 script writes them to ``bumps.txt``, from which ``signoff/bumps.tcl`` writes sign-off's power sources. Each bump
-lands on a 16 um square pad that contacts the M7 straps of its rail beneath it, and sign-off feeds each of those
-straps at the bump's y, three points a bump.
+lands on a 16 um square pad that contacts the M7 straps of its rail beneath it over the pad's whole height, so
+sign-off feeds each of those straps at points 2 um apart along the 16 um landing, nine points a strap.
 
 ======== =========== ========== =================== =================== ============ =====================
 Layer    Direction   Width      Pitch of one rail   VDD to VSS offset   Tracks taken Serves
@@ -445,6 +446,15 @@ with the VDD straps on the VDD bump columns every VSS bump also falls on a strap
 its rail. The M6 to M7 via arrays use a cut pitch of 0.34 x 0.08 um, because the default arrays set the cuts closer
 than the deck allows.
 
+The lattice leaves one rail without a bump column near two edges. Here VSS has five columns to VDD's six, and its
+outer columns stand 34 um inside the west and east core edges, where the store and the east FFT banks draw their
+current. That current must cross the strip in x, which only M6 does well. So wherever a rail's outer column is
+more than a quarter pitch (12.5 um) from the core edge, ``flow/pdn.tcl`` adds a second M6 strap of that rail in
+the gap above each of its own, from the edge to 8 um past the column, and joins it to the rail's M5 and M7 straps
+with the grid's vias. On this die that is 35 VSS straps in each of the two strips, over the store, the east banks
+and the east edge's logic. Without them the routed layout read 2.46% on VSS at bank a3 and 1.57% on VDD; with
+them, the same layout and power read 1.66% and 1.57% (run record, Closure run).
+
 The kit's extraction rules give 0.46, 0.38 and 0.40 ohm a square on M5, M6 and M7. The deck limits M6 and M7 to
 0.64 um, and widths must be odd multiples of the minimum, so 0.544 um is the widest strap and also the one that
 carries the most current per blocked track. A 0.544 um strap blocks 11 routing tracks and a 0.12 um M5 strap 5,
@@ -453,10 +463,10 @@ counting the 0.072 um spacing that wide metal needs.
 A static analysis of the grid as built, with the macros' 74 mW and 40 mW in the cells, gives 1.21% on VDD and
 1.88% on VSS against 2.5% (estimate). VSS is the poorer rail because it has 20 bumps to VDD's 24. The landing
 model matters. With one source point a bump, the same grid reads 2.92% and 4.76%, so the sign-off sources are
-the three straps under each pad, as the integration notes define them. Sign-off's IR check on the routed layout,
-with the workload's power, replaces these figures.
+the straps under each pad, fed along the landing as the integration notes define them. Sign-off's IR check on
+the routed layout, with the workload's power, replaces these figures.
 
-The grid takes 20% of the M7 tracks and 28% of M6. Across the spine that leaves about 1,140 vertical tracks on M7
+The grid takes 20% of the M7 tracks and 28% of M6 (42% in the two VSS edge strips). Across the spine that leaves about 1,140 vertical tracks on M7
 and 1,050 horizontal tracks on M6, beside 2,530 on M3, 1,730 on M5 and 1,950 on M4. Each set moves 552 pin wires
 (four banks of 138) into the spine, about 10% of the vertical tracks across its edge. The crossbar's load is
 local, at the permutes and multipliers, and the first global route gives its real congestion.
@@ -499,7 +509,9 @@ DFT
 ---
 
 The block has full scan with 16 chains of near-equal length, stitched by location after the first global
-placement. ASAP7's scan flops (SDFH) have only a QN output, so each stage inverts, and the scan-shift simulation
+placement. Each clock's flops (clk, lite_clk, fe_clk) stay together, so that a link joins two flops of one clock
+tree branch wherever it can, and only a few links per die cross between trees. The divider register, clocked at
+the root ahead of every leaf, ends its chain, so the link into it gains hold margin. ASAP7's scan flops (SDFH) have only a QN output, so each stage inverts, and the scan-shift simulation
 predicts each chain's output from its length. Reset synchronizer flops use the asynchronous-reset cell and stay
 out of the chains, and no chain ends on a synchronizer's first stage. In test mode the lite and fe registers run on
 clk, and each reset synchronizer passes its pin through one AO22 cell.
