@@ -69,9 +69,8 @@ $divider_clock disconnect
 $divider_clock connect $clock_net
 puts "clock tree: [$divider getName] clocked from the root net [$clock_net getName]"
 
-# The divider's output also feeds its own next state and a scan chain. Those
-# loads get a buffer of their own, because hold repair leaves a net of the
-# clock network alone and the chain's next flop would keep its hold miss.
+# The divider's output also feeds its own next state. That load gets a buffer
+# of its own, because hold repair leaves a net of the clock network alone.
 set clock_input [lindex $divider_cells end-1]
 set divider_net [get_nets [[[signal_input $clock_input] getNet] getName]]
 set data_loads {}

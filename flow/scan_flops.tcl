@@ -8,9 +8,9 @@ proc scan_master_name {master_name} {
   return [string map [list $plain $scan] $master_name]
 }
 
-# Reset synchronizers stay out of the chains
+# Reset synchronizers and the clock divider stay out of the chains
 proc is_scan_candidate {name master_name} {
-  if {[scan_master_name $master_name] eq ""} {
+  if {[scan_master_name $master_name] eq "" || [regexp -- $::clock_register_pattern $name]} {
     return 0
   }
   return [expr {!([regexp -nocase -- $::reset_sync_pattern $name] && [regexp -nocase -- $::sync_pattern $name])}]

@@ -106,18 +106,11 @@ proc clock_domain {sources} {
 
 # Units of one flop, or a first stage and the stage it feeds, with their clock
 set units {}
-set dividers {}
 foreach flop $flops {
   if {$flop in $paired} {
     continue
   }
-  set sources [clock_sources $flop]
-  set domain [clock_domain $sources]
-  foreach source $sources {
-    if {[lindex $source 0] eq "register"} {
-      lappend dividers [lindex $source 1]
-    }
-  }
+  set domain [clock_domain [clock_sources $flop]]
   if {[dict exists $next_stage $flop]} {
     set second [dict get $next_stage $flop]
     lassign [center $second] x y
@@ -126,10 +119,6 @@ foreach flop $flops {
     lassign [center $flop] x y
     lappend units [list $x $y [list $flop] $domain]
   }
-}
-set dividers [lsort -unique $dividers]
-foreach divider $dividers {
-  puts "scan stitch: [$divider getName] clocks a domain and ends its chain"
 }
 set flop_count [llength $flops]
 puts "scan stitch: $flop_count flops, [llength $first_stages] synchronizer first stages"
@@ -235,19 +224,6 @@ for {set strip 0} {$strip < $scan_chains} {incr strip} {
                      {*}[lsort -integer -decreasing -index 1 [lrange $share $middle end]]
   }
   lappend order {*}[lsort -integer -decreasing -index 1 [lrange $clk_share $half end]]
-  set divider_units {}
-
-  # The divider register is clocked at the root, ahead of every leaf, so it
-  # goes last: the link into it then gains hold margin instead of losing it
-  foreach unit $order {
-    if {[lsearch -exact $dividers [lindex $unit 2 0]] >= 0} {
-      lappend divider_units $unit
-    }
-  }
-  foreach unit $divider_units {
-    set order [lsearch -all -inline -not -exact $order $unit]
-    lappend order $unit
-  }
 
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   if {$previous eq "NULL"} {

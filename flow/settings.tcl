@@ -70,6 +70,11 @@ set scan_chains 16
 set scan_master_map {DFFHQNx SDFHx}
 set sync_pattern {sync}
 set reset_sync_pattern {reset}
+# The divider register makes lite_clk. In test mode the lite registers take clk
+# through the mux, so its state reaches no capture, and as a scan flop at the
+# root it sat 142 ps ahead of its chain neighbours, or became a port register
+# at a chain's end.
+set clock_register_pattern {u_clock_div\.divider_q}
 
 # Placement and repair
 set place_density 0.60
