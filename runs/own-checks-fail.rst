@@ -140,3 +140,7 @@ The same commands on the files in ``build/pnr`` found no difference.
 
 Not run through make: ``check-floorplan``, ``check-clock-tree``, ``check-gds-layers``, ``check-views`` and
 ``check-power-sources``. Their rules' commands ran instead, as shown above.
+
+Weaknesses seen in these runs and left open: the layer check knows only the layer numbers that the platform's
+layer map names, so a shape on an unnamed number (say 100/0) would pass it. The clock-tree check's slew items read
+only the Liberty limits, because the SDC sets no clock slew limit; sign-off judges clock pin slew itself.
