@@ -15,6 +15,8 @@ First route                 1b9791f   route        +31.7   0       +12.8  6 edge
 First whole sign-off        83ddad9   sign-off     +37.5   0       +12.5  -          0     9,581        signoff-1.rst
 Second whole sign-off       fd3350e   sign-off     +37.5   0       +12.5  -          0     9,581        signoff-2.rst
 ECO, hold margin 14 ps      fd3350e   ECO          +31.7   0       +14.0  -          0     -            eco-1.rst
+Third whole sign-off        182c57d   sign-off     +37.2   0       +11.6  12 edges   0     9,671        signoff-3.rst
+Closure run, clean rebuild  01c9ca9   sign-off     +61.3   0       +11.6  36 edges   0     9,547        closure-1.rst
 =========================== ========= ============ ======= ======= ====== ========== ===== ============ ==========================
 
 \* synthesis's own layout estimate of the miss, worst clock. Area is standard cells without the macros.

@@ -125,3 +125,13 @@ paths). A top with ideal clocks reads the models differently, since sta then mov
 model's clock tree path (32 ps early and 287 ps late at SS), and that reading was not compared. Both sides of the
 check come from the router's timer, so a fault that its delay calculation shares between the flat run and the
 written model would pass.
+
+On the closure run's layout
+---------------------------
+
+``make signoff`` of the closure run (run record, Closure run) ran the check on the views of the clean rebuild. All
+1,742 bit figures at each corner lay within 3 ps: at SS the model was at most 0.01 ps optimistic and 0.71 ps
+pessimistic (``s_axil_awaddr[1]`` setup), at FF at most 0.01 ps optimistic and 0.46 ps pessimistic
+(``m_axis_tvalid`` late). The chains now start and end on ``clk`` flops, so every scan port's arc is on ``clk``;
+on the layout between, one ``scan_out`` launched on ``fe_clk`` had failed the check by 158 ps, because the models
+drop the exceptions between ``fe_clk`` and ``clk`` that bound that path in flat timing.
