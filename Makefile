@@ -54,7 +54,7 @@ ci: check-model unit-fft test-seven-layer bench sim-bench place check-floorplan 
 # The block from a clean checkout to GDS, the whole sign-off and the project's own checks
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, SIGNOFF_FLAGS=--release runs the release bars
 SIGNOFF_FLAGS ?=
-signoff: gds own-checks check-power-sources check-pin-table check-views check-timing-model
+signoff: gds own-checks check-power-sources check-pin-table views check-views check-timing-model
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/labasa_pnc
 
 clean:
