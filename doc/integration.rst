@@ -2,30 +2,147 @@ Labasa-PNC integration notes
 ============================
 
 The modem carries four instances of ``labasa_pnc``, one for each 200 MHz carrier. Each is a flat hardened block
-on ASAP7 that uses M1 to M7 only, with its supply on M7 straps. It sits between the RF front end (samples, on
+on ASAP7 that uses M1 to M7 only, with its supply pins on M7 straps. It sits between the RF front end (samples, on
 ``fe_clk``), the pilot estimator (estimates, on ``clk``) and the equalizer (bins, on ``clk``), and is controlled
 over AXI4-Lite at half the core clock. The estimator and the equalizer share ``clk`` with the block without
-retiming. The ports and their behaviour are specified in the interface specification, and the port budgets in the
-plan (section Timing at the ports).
+retiming. The ports and their behaviour are specified in the interface specification. These notes give what the
+modem top must provide around each instance.
 
-Clocks and ``lite_phase``
--------------------------
+Outline and pins
+----------------
 
-Each instance divides ``clk`` by two for its AXI4-Lite side. The modem drives ``lite_phase`` to all four
-instances from one source, a flop on ``clk`` that toggles every cycle, reset or not. ``lite_phase`` is high in
-the ``clk`` cycle that ends with a ``lite_clk`` rising edge. While an instance's reset is asserted its divider
-copies ``lite_phase`` on each ``clk`` edge, and after release it keeps toggling in that phase. All four instances
-therefore have their ``lite_clk`` edges on the same ``clk`` edges.
+The die is 272.592 x 181.710 um and was fixed at RTL freeze. Its core is inset by 2.16 um on every side, which
+leaves 268.272 x 177.390 um. The instances are placed unmirrored (R0). The bump sites under Supplies are given on
+the die in R0, and only in that orientation do they fall on the modem's bump lattice. A mirrored or rotated
+instance would need bump sites mirrored with it and a new IR run, and no such run has been made.
+
+Signal pins are on M4 on the west and east edges and on M5 on the south edge. The north edge has none. The
+samples and estimates enter on the west edge, below the north row of macros, and the bins leave on the east edge,
+facing the FFT. The clocks, the AXI4-Lite ports, the resets and the test ports are on the south edge, west of the
+twiddle macros, with ``fe_clk`` near the south-west corner and ``clk`` east of the others.
+
+The table below is written from the final layout's DEF by ``make pin-table``, and ``make check-pin-table`` fails
+when the committed table no longer matches the layout.
+
+.. include:: pins.rst
+
+The pin placer sets the order within each edge's range, so the pins of one bus need not be adjacent and most buses
+have no uniform pitch. The scan ports keep chain order, each ``scan_in`` beside its ``scan_out``.
+
+Supplies
+--------
+
+The block has one supply, VDD at 0.7 V typical, and VSS. Its supply pins are the M7 straps in the last rows of the
+pin table, 38 for VDD and 37 for VSS, each 0.544 um wide and running over the core's height. Each rail's straps
+are 50/7 = 7.143 um apart, and VDD and VSS alternate every 3.571 um.
+
+The IR analysis feeds each instance from bumps of its own. The layout flow chooses where the bump lattice lies on
+the die (``flow/pdn.tcl``) and lists every bump, and ``signoff/bumps.tcl`` turns that list into the analysis's
+feed points:
+
+==== ===== ================================================== =================== ===================
+Rail Bumps Lattice, from the die's lower-left corner           Columns at x (um)   Rows at y (um)
+==== ===== ================================================== =================== ===================
+VDD  24    50 um square, one bump at (11.5, 3.5) um            11.5 to 261.5       3.5 to 153.5
+VSS  20    The VDD lattice moved by 25 um in x and in y        36.5 to 236.5       28.5 to 178.5
+==== ===== ================================================== =================== ===================
+
+Each bump lands on a 16 um square pad centred on it. The pad reaches 8 um either side of the bump, so it covers
+the strap of its rail under the bump and the one on either side, three straps in all. The analysis feeds each of
+those straps at points 2 um apart along the pad's whole 16 um height, nine points a strap. Where a pad overhangs
+the ends of the straps (the VDD row at y 3.5 um and the VSS row at y 178.5 um), only the five points over the
+straps are fed. For example, an instance is placed with its lower-left corner 11.5 um west and 3.5 um south of a
+VDD bump of the modem's lattice, and that bump then feeds the VDD straps at x 4.357, 11.500 and 18.643 um of the
+die.
+
+For this model to hold, the modem's pad must contact each of those three straps along the full 16 um, with vias at
+most 2 um apart, so that the whole landing stays at one potential. The drop in the bump and the pad themselves is
+the modem's.
+
+The block takes the whole 2.5% per rail (17.5 mV) at its M7 straps, because the modem's bumps land directly on them
+and no grid of the modem lies between. Drops add, so the modem must budget its own drop in the bumps, pads and the
+supply behind them above the block's 2.5%, not within it. Sign-off's static analysis of the routed layout on this
+model, with the workload's power at the typical corner and 10 mW per 256x256 macro and 4 mW per 256x64 macro,
+gives VDD 1.58%, VSS 1.66% (sign-off, run record Closure run). The macro power is the specification's figure, so these
+are estimates. A different bump map, pad or orientation needs a new IR run.
+
+VSS is the poorer rail. Its outer bump columns stand 34 um from the west and east core edges, where VDD's stand
+about 9 um, and the current of the macros along those edges has to cross that strip on M6 to reach a VSS bump. The
+grid therefore doubles VSS's M6 straps over both strips, from the core edge to 8 um past the outer VSS column,
+and joins each added strap to the rail's M5 and M7 straps (``flow/pdn.tcl``, edge strips).
+
+Clocks
+------
+
+``clk`` enters at its pin on the south edge (x 98.892 um in the pin table). One tree reaches every flop and the 14
+macro clock pins. The port budgets count from the mean arrival of the clock at the block's registers (see Timing
+at the ports), so the modem's tree must clock the estimator's and the equalizer's registers that face the block
+later than the instance's ``clk`` pin by that mean arrival. The figures below are from ``make check-clock-tree``
+(``checks/clock_tree.tcl``) on the routed layout, at the slow corner in the functional mode, and count from the
+edge at the ``clk`` pin:
+
+=============================================================== ================== ================
+Figure                                                          Measured           Limit
+=============================================================== ================== ================
+``clk`` at the flops, mean                                      225.2 ps
+``clk`` at the flops and macros, latest                         262.3 ps           350 ps
+``lite_clk`` at its registers through the divider, latest       281.0 ps           420 ps
+Skew over the ``clk`` and ``lite_clk`` registers together       48.6 ps            80 ps
+Worst slew on the clock network                                 53.9 ps            60 ps at TT (sign-off)
+``fe_clk`` at its flops, mean and latest                        149.0, 165.5 ps
+``fe_clk`` skew                                                 6.0 ps             80 ps
+=============================================================== ================== ================
+
+Each instance divides ``clk`` by two for its AXI4-Lite side. The divider sits beside the ``clk`` pin and is clocked
+at the root of the tree, ahead of the balanced part, and the ``lite_clk`` tree is balanced to the ``clk`` flops.
+``lite_clk`` is not a port.
+
+The modem drives ``lite_phase`` to all four instances from one source, a flop on ``clk`` that toggles every cycle,
+reset or not. ``lite_phase`` is high in the ``clk`` cycle that ends with a ``lite_clk`` rising edge. While an
+instance's reset is asserted its divider copies ``lite_phase`` on each ``clk`` edge, and after release it keeps
+toggling in that phase. All four instances therefore have their ``lite_clk`` edges on the same ``clk`` edges.
 
 The AXI4-Lite master aligns to the same signal. It either runs on ``clk`` with ``lite_phase`` as its clock
 enable, so that its registers update only on the edges that end a ``lite_phase``-high cycle, or on a half-rate
 clock of its own whose divider follows ``lite_phase`` in the same way. The AXI4-Lite paths then have the full
 1,818 ps. A master that ran a cycle out of phase would leave only 909 - 730 - 27 = 152 ps inside the block.
 
-``lite_phase`` is an input on ``clk`` with half the period (454.5 ps) of external delay, counted from the block's
-mean clock arrival. The AXI4-Lite ports and ``irq`` have 730 ps each way, counted from the mean arrival of
-``lite_clk`` at the block's registers, which is balanced to the ``clk`` sinks. The block's clock insertion (about
-300 ps, estimate) is in its Liberty view, and the modem's tree must balance the estimator and the equalizer to it.
+``fe_clk`` is asynchronous to both others and has its own small tree from its pin near the south-west corner
+(x 5.148 um in the pin table). The samples cross to ``clk`` inside the block through a FIFO with Gray-coded
+pointers, so the front end needs no relation between the two clocks.
+
+Timing at the ports
+-------------------
+
+The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The
+constraints set each delay with ``at_mean_arrival`` from the sign-off command's SDC procedures, which refers it to
+the clock pin of the register whose arrival lies nearest the mean over all the registers on that clock, at each
+corner (macros, clock gates and the divider are left out). An interface's budget applies to its inputs and outputs alike,
+``est_ready`` with the estimates and ``m_axis_tready`` with the bins. The functional budgets are in
+``constraints/func.sdc`` and the shift ones in ``constraints/shift.sdc``, and the plan (section Timing at the ports)
+derives the share left inside the block.
+
+=========================== ================================================= ============ ========================
+Interface                   Ports                                             Clock        Outside the block
+=========================== ================================================= ============ ========================
+Samples                     ``s_axis_*``                                      ``fe_clk``   815 ps
+Estimates                   ``est_*``                                         ``clk``      410 ps
+Bins                        ``m_axis_*``                                      ``clk``      455 ps
+AXI4-Lite                   ``s_axil_*``, ``irq``                             ``lite_clk`` 730 ps
+Phase and core reset        ``lite_phase``, ``rst_n``                         ``clk``      454.5 ps (half a period)
+Test (functional mode)      ``test_mode``, ``scan_en``, ``scan_in``,          ``clk``      454.5 ps (half a period)
+                            ``scan_out``
+Front-end reset             ``fe_rst_n``                                      ``fe_clk``   1,017 ps (half a period)
+Every port in shift         all but ``clk``                                   ``clk``      3,000 ps (10 ns period)
+=========================== ================================================= ============ ========================
+
+The maximum is the top's part of the path. For an input, the top must bring the data to the pin at most that long
+after the clock edge reaches the block's registers at their mean arrival. For an output, the top has that long
+from the pin to the setup of its capturing register, clocked at the same mean arrival. The minimum is 0 each way,
+so an input must not change before the edge's mean arrival in the block, and the block holds each output until
+then. A top register clocked at the block's mean arrival (see Clocks) thus gets the whole budget. The AXI4-Lite
+budget counts from the mean arrival of ``lite_clk``, whose tree is balanced to the ``clk`` flops, and its edges are
+the ``clk`` edges that end a ``lite_phase``-high cycle.
 
 Symbol numbers
 --------------
@@ -62,94 +179,155 @@ points, the reset values). The flag comes from the same timing source as the sym
 Resets
 ------
 
-=============== =============================== ====================================================================
-Reset           Minimum length                  Rules
-=============== =============================== ====================================================================
-``rst_n``       16 ``clk`` cycles               ``clk`` running and ``lite_phase`` toggling throughout. Resets the
-                                                ``clk`` and ``lite_clk`` domains and the estimate queue
-``fe_rst_n``    8 ``fe_clk`` cycles             ``fe_clk`` running. Resets the ``fe_clk`` domain
-=============== =============================== ====================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 34 36
 
-The two resets may be driven apart or together, in any order. Both are asserted asynchronously and released
-through synchronizers inside the block. The estimator is reset with ``rst_n``. After either reset the block drops
-samples up to the first ``s_axis_tlast`` and pairs the following symbols by number. A symbol being sent when
-``rst_n`` falls is cut off without ``m_axis_tlast``, so the equalizer must be reset with the block or drop a symbol
-that ends without it. The block accepts AXI4-Lite requests within 16 ``clk`` cycles after ``rst_n`` rises. The
-registers return to their reset values, so software sets ENABLE again after each ``rst_n``. The twiddle table is
-not reset and is loaded once after power-up, before ENABLE is first set.
+   * - Reset
+     - Minimum length
+     - Asserted alone, it clears
+     - After release
+   * - ``rst_n``
+     - 16 ``clk`` cycles, with ``clk`` running and ``lite_phase`` toggling throughout
+     - The ``clk`` and ``lite_clk`` domains, with the estimate queue, the stores and both sides of the sample
+       FIFO. The twiddle table and its holding register are kept
+     - AXI4-Lite requests and ``est_ready`` within 16 ``clk`` cycles, ``s_axis_tready`` within 16 ``clk``
+       cycles plus 4 ``fe_clk`` cycles
+   * - ``fe_rst_n``
+     - 8 ``fe_clk`` cycles, with ``fe_clk`` running
+     - The ``fe_clk`` domain and both sides of the sample FIFO. The symbol being stored is discarded without a
+       flag, and the waiting symbols, estimates, registers and output go on
+     - ``s_axis_tready`` within 5 ``fe_clk`` cycles
+
+The two resets may be driven apart or together, with any overlap and in either release order, and
+``s_axis_tready`` then follows the later release. Both are asserted asynchronously and released through
+synchronizers inside the block. The estimator is reset with ``rst_n``. After either reset the block drops samples
+up to the first ``s_axis_tlast`` and pairs the following symbols by number. A symbol being sent when ``rst_n``
+falls is cut off without ``m_axis_tlast``, so the equalizer must be reset with the block or drop a symbol that
+ends without it. The registers return to their reset values, so software sets ENABLE again after each ``rst_n``.
+The twiddle table is not reset and is loaded once after power-up, before ENABLE is first set.
 
 A read or write that the block accepted before ``rst_n`` fell gets no response. The AXI4-Lite master and any
 interconnect in front of the block must therefore be reset with ``rst_n``, or drop their outstanding transaction
 when ``rst_n`` falls, since an AXI4-Lite master otherwise waits for that response for ever.
 
-The reset pins close the handshake outputs through logic, without waiting for a clock edge (the interface
-specification, section Resets). These are asynchronous assertion paths. The constraints bound every path from
-``rst_n`` to two ``clk`` periods (1.818 ns) and every path from ``fe_rst_n`` to two ``fe_clk`` periods (4.068 ns),
-with the external delays of the ports at both ends included, and time no hold on them. The outputs therefore fall
-within that bound after their reset pin, at no fixed clock edge. A receiver that is not reset with the block must
-allow for a beat or response cut off in that cycle.
+The handshake outputs (``s_axis_tready``, ``est_ready``, ``m_axis_tvalid``, ``s_axil_awready``,
+``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``, ``s_axil_rvalid`` and ``irq``) are held low while the
+reset of their domain is asserted, and either reset pin lowers ``s_axis_tready``. The reset pins close them
+through logic, without waiting for a clock edge (the interface specification, section Resets). These are
+asynchronous assertion paths. The constraints bound every path from ``rst_n`` to two ``clk`` periods (1.818 ns)
+and every path from ``fe_rst_n`` to two ``fe_clk`` periods (4.068 ns), with the external delays of the ports at
+both ends included, and time no hold on them. The outputs therefore fall within that bound after their reset pin,
+at no fixed clock edge. A receiver that is not reset with the block must allow for a beat or response cut off in
+that cycle.
 
-Power
------
-
-The block has one supply, VDD at 0.7 V typical, and VSS. Its supply pins are the M7 straps, 0.544 um wide, with
-each rail's straps 50/7 = 7.143 um apart and VDD and VSS alternating every 3.571 um. The modem feeds each instance
-from bumps of its own:
-
-* VDD bumps on a 50 um square lattice, with one at (11.5, 3.5) um from the die's lower-left corner. That gives 24
-  VDD bumps.
-* VSS bumps on the same lattice, offset by 25 um in x and in y. That gives 20 VSS bumps.
-* Each bump's pad, in the modem's layers above the block, connects to all M7 straps of its rail within a 16 um
-  square centred on the bump, which are three straps.
-
-The modem places each instance so that these sites fall on its bump lattice. The layout flow chooses the origin
-for the die and lists every bump, so a new outline moves it. For the static IR analysis, the sources of each rail
-are the three M7 straps under each of its pads, each fed at the bump's y. The drop limit of 2.5% per rail belongs
-to the block alone, with 10 mW per 256x256 macro and 4 mW per 256x64 macro. A different bump map needs a new IR
-run.
-
-Pins
+Scan
 ----
 
-Signal pins are on M4 on the west and east edges and on M5 on the south edge. The north edge has none. The
-samples and estimates enter on the west edge, below the north row of macros, and the bins leave on the east edge,
-facing the FFT. The clocks, the AXI4-Lite ports, the resets and the test ports are on the south edge, west of the
-twiddle macros, with ``fe_clk`` near the south-west corner and ``clk`` east of the others. The outline is fixed at
-RTL freeze.
+``test_mode`` is held at 0 in function. For scan it is 1, which puts every register on ``clk`` and each reset on
+its pin, past the synchronizers. ``scan_en`` selects shift and is also the test enable of the clock gates. Scan
+shifts at 100 MHz on ``clk`` through 16 chains of 639 or 640 flops (``make scan-shift``), from ``scan_in[i]`` to
+``scan_out[i]`` on the south edge. ASAP7's scan flops have only an inverted output, so a chain's output is its
+input inverted once per flop.
 
-The table below is written from the final layout's DEF by ``make pin-table``, and ``make check-pin-table`` fails
-when the committed table no longer matches the layout.
-
-.. include:: pins.rst
-
-The pin placer sets the order within each edge's range, so the pins of one bus need not be adjacent and most buses
-have no uniform pitch. The scan ports keep chain order, each ``scan_in`` beside its ``scan_out``.
-
-Test
-----
-
-``test_mode`` is held at 0 in function. For scan it is 1, which puts all registers on ``clk`` and each reset on its
-pin. Scan shifts at 100 MHz through 16 chains between ``scan_in`` and ``scan_out``. Each stage of a chain inverts,
-so a chain's output is its input inverted once per flop.
+The chains keep each clock's flops together (``flow/scan_stitch.tcl``), so that most links join flops on one
+branch of the tree. In test mode the functional domains share ``clk``, and the shift constraints leave
+``scan_en`` free, so both shift and the capture between those domains are timed as ordinary paths on ``clk``.
+The modem drives ``scan_in`` and captures ``scan_out`` within the shift budget under Timing at the ports.
 
 Hand-off views
 --------------
 
 ``make views`` builds these views from a clean checkout into ``build/views/``, with a manifest, beside the
-seven-layer set-up script and the run record. The timing models hold ``test_mode`` and ``scan_en`` at 0, so scan shift
-must be timed flat with the netlist, the SPEF and the shift constraints.
+seven-layer set-up script and the run record. ``make check-views`` holds them to the routed layout.
 
-=========== ========================================================= =================================================
-View        Contents                                                  Used for
-=========== ========================================================= =================================================
-GDS         The final layout, M1 to M7 and nothing above              The modem's merge, DRC and LVS
-LEF         Outline, pins by edge and layer, obstructions, M7 supply  Placing and routing the instances at the modem
-            straps
-Liberty     Timing model at the slow, typical and fast corners, one   The modem's timing: port setup, hold and delay,
-            corner a file, with the block's derates built in          clock insertion
-Netlist     Final gate-level Verilog with the scan chains stitched    Equivalence, gate simulation and flat timing at
-                                                                      the modem
-SPEF        Parasitics extracted from the final layout                Flat timing of the modem with the block inside
-SDC         The block's func and shift constraints                    The clocks, the generated ``lite_clk``, the port
-                                                                      budgets and the modes the modem must honour
-=========== ========================================================= =================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 30 36
+
+   * - View
+     - Files
+     - Used for
+     - Rests on
+   * - GDS
+     - ``labasa_pnc.gds``
+     - The modem's merge, DRC and LVS
+     - The final layout, M1 to M7 and nothing above (``make check-gds-layers``)
+   * - LEF
+     - ``labasa_pnc.lef``
+     - Placing and routing the instances
+     - The outline, signal pins on M4 and M5, VDD and VSS on the M7 straps, M1 to M7 blocked
+   * - Liberty
+     - ``labasa_pnc_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - The modem's timing at SS, TT and FF, with propagated clocks
+     - The final layout and its parasitics, timed with ``func.sdc`` without the port drivers. TT uses the slow
+       extraction, since the typical corner has none of its own
+   * - Netlist
+     - ``labasa_pnc.v``
+     - Equivalence, gate simulation and flat timing, scan shift included
+     - The final layout, with the chains stitched, without fill and tap cells
+   * - SPEF
+     - ``labasa_pnc_slow.spef``, ``_fast.spef``
+     - Flat timing, the slow file at SS and TT and the fast one at FF
+     - The kit's one set of extraction rules, so the two files hold the same extraction
+   * - SDC
+     - ``func.sdc``, ``shift.sdc``, ``common.sdc``
+     - Flat timing in the functional and shift modes
+     - The sign-off command's SDC procedures, which the mode files source for ``at_mean_arrival``
+
+The SRAMs have typical-only timing views, so a figure on a path that starts or ends at an SRAM is an estimate.
+No port arc of the models does (the run record Timing model check). The kit has one set of extraction rules, so
+the FF model rests on the same extraction as the SS one.
+
+``make check-timing-model`` holds the SS and FF models to flat timing of the final netlist with its SPEF and
+``func.sdc``, and the run record Timing model check gives its results. The TT model, scan shift and the arcs on
+the clock pins are not compared. The arcs count from the edge at the block's ``clk`` or ``fe_clk`` pin and hold the
+block's own tree, as a top with propagated clocks reads them. With ideal clocks the timer moves each arc by the
+model's clock tree path (32 ps early and 287 ps late at SS, same record), and that reading was not compared. The
+models carry none of ``func.sdc``'s timing exceptions, and they differ from flat timing as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - In the models
+     - What the top does
+   * - The ``set_max_delay`` and ``set_false_path -hold`` pairs between ``fe_clk`` and the ``clk`` domains are
+       dropped
+     - Nothing. No port path crosses there, since every ``s_axis_*`` input is captured and ``s_axis_tready`` is
+       launched on ``fe_clk`` only. The sample ports have complete setup, hold and clock-to-output arcs against
+       ``fe_clk`` and are timed as plain ``fe_clk`` paths
+   * - ``rst_n`` and ``fe_rst_n`` have only a recovery arc against their clock pin, no hold or removal arc, and
+       early and late arcs to the handshake outputs
+     - Repeats the block's reset exceptions from its reset sources through these pins, a ``set_max_delay`` of
+       two periods of the pin's clock with ``-ignore_clock_latency`` and a ``set_false_path -hold``. Without them
+       the top times ``rst_n`` to ``s_axis_tready`` as a crossing from ``clk`` to ``fe_clk``
+   * - Clock-to-output and port-to-port arcs carry no derate. Setup, hold and recovery arcs carry the block's 5%
+       and the SRAMs' 10%
+     - Applies its own ``set_timing_derate -cell_delay`` of 0.95 early and 1.05 late to the instances, which
+       puts the 5% on the delay arcs only
+   * - The AXI4-Lite ports are related to ``clk``, since ``lite_clk`` is divided inside, and count from the
+       ``clk`` edge that starts a ``lite_clk`` cycle
+     - Sets a multicycle of 2 for setup and 1 for hold on the paths through these pins. ``func.sdc`` has no
+       multicycle on them. It times them on ``lite_clk``, whose 1,818 ps period is two ``clk`` periods, with hold
+       against the launching edge, and the multicycle gives the same relation on ``clk``. The model cannot tell
+       which ``clk`` edges start a ``lite_clk`` cycle, so the master must launch and capture on those edges, as
+       Clocks describes
+   * - ``test_mode`` and ``scan_en`` are held at 0
+     - Times scan shift flat, with the netlist, the SPEF and ``shift.sdc``
+
+Seven-layer set-up
+------------------
+
+The modem die has no M8 or M9, and the block is built on a seven-layer set-up made from the installed kit at
+build time. ``platform/seven_layer.tcl`` writes it, and ``make seven-layer`` runs it into ``build/platform``. The
+modem's flow runs the script the same way, with the kit's platform folder (by default
+``$FLOW_HOME/platforms/asap7``) and a folder of its own for the output::
+
+    tclsh platform/seven_layer.tcl -out DIR [-platform KIT_PLATFORM_DIR]
+
+The script only removes M8, M9, their vias (V7 to V9) and the pad layer above them, from the technology LEF, the
+routing tracks, the power-grid scripts, the layer RC settings and the extraction rules. ``make test-seven-layer``
+checks that the kit's views lose only those lines and that a small layout routed on M1 to M7 extracts as it does
+with the kit's own rules. Because the set-up only removes layers, the kit's DRC and LVS decks still apply
+unchanged.
