@@ -5,13 +5,13 @@ Before design work the plan was worked through concrete cases, in two rounds, fr
 alone: ordinary operation, limits, errors, mode changes, resets and the budgets. R1 to R16 come from the first
 round and S1 to S5 from the second. T1 to T9 come from a review of the changes made after the first build, which
 worked from the requirements and the specification only. The plan, the specification or the integration notes
-carry each fix below. Each serious finding has a test or a run that covers it, except the stale-estimate discard
-of T1, which no bench run reaches yet. Bench runs are named by their ``+test=`` argument. All twelve pass in
-Verilator, through sign-off's bench check, and in the four-state simulator (``make sim-bench``). Sign-off's
-coverage check passes its 90% bars on lines and branches, and its mutant check passes with 27 of 30 mutants
-caught (20 of 20 in the control logic). The four-state reset-only simulation, the scan shift simulation and
-the project's clock check on the routed layout pass. The whole sign-off on the routed layout of commit fd3350e
-passed every group in both modes and at the three corners (run record "Second whole sign-off"). The last column
+carry each fix below. C1 to C8 come from a reading of the block after its first whole sign-off, and were closed
+before the closure run. Each serious finding has a test or a run that covers it. Bench runs are named by their
+``+test=`` argument. All twelve pass in Verilator, through sign-off's bench check, and in the four-state simulator
+(``make sim-bench``). Sign-off's coverage check passes its 90% bars on lines and branches, and its mutant check
+passes with 27 of 30 mutants caught (20 of 20 in the control logic). The four-state reset-only simulation, the scan
+shift simulation and the project's clock check on the routed layout pass. The whole sign-off of the closure run
+passed every group in both modes and at the three corners (run record, Closure run). The last column
 says what has run and what has not.
 
 .. list-table::
@@ -220,9 +220,11 @@ says what has run and what has not.
      - Specification gap. The RTL delays the pairing discard by one cycle when an overflow lands in the same
        cycle, so the arriving symbol overflows and DROPS[15:0] counts both. The interface states this (section
        Where requests meet).
-     - Not tested directly. Sample 0 crosses the asynchronous FIFO, so the ports cannot place the two events in
-       one cycle.
-     - Stated in the interface. Not tested (listed in the pending list).
+     - The sample-store unit bench, with the register file, sweeps the estimate's arrival around sample 0 of a
+       fourth symbol. At two offsets the overflow and the discard fall due in one cycle, and DROPS must read 2,
+       with the discard's event one cycle after the overflow's. The bench fails if no offset reaches that cycle.
+       The ports can reach it too, with the estimate six clk cycles after sample 0 is offered.
+     - Passes at FFT_PAR 4 and 8. Fails on an RTL copy that counts the pair once (DROPS 1).
    * - T3
      - The last symbol of a burst carries ``est_last`` and so has no estimate of m + 1. In a burst without gaps
        it becomes ready together with its predecessor and starts after it, about 7,900 cycles after its own
@@ -291,3 +293,73 @@ says what has run and what has not.
        overflows. The interface and the integration notes state both.
      - Not tested directly. test=errors withholds estimates until a fourth symbol overflows.
      - Stated in the interface. test=errors passes.
+   * - C1
+     - The last whole sign-off gave VSS 2.45% of static drop against 2.5% at bank a3, and VDD 1.57%. The lattice
+       gives VSS 20 bumps to VDD's 24, and VSS's outer columns stand 34 um inside the west and east core edges,
+       where the store and the east banks draw their current. Any ECO or busier workload would use up the margin.
+     - Serious
+     - The grid doubles a rail's M6 straps from the core edge to 8 um past its outer bump column wherever that
+       column is more than a quarter pitch from the edge, joined to the rail's M5 and M7 straps
+       (``flow/pdn.tcl``). The integration notes and ``signoff/bumps.tcl`` now agree on the landing model, and
+       the notes say what the modem's pad must provide.
+     - Sign-off's ir check on the layout of the closure run.
+     - VDD 1.58%, VSS 1.66% (run record, Closure run), both under the aim of 2.2%.
+   * - C2
+     - The integration notes gave pin positions on the first placement's die, 272.754 um wide, not on the frozen
+       die, 272.592 um wide. Four instances placed from that table would miss their pins.
+     - Serious
+     - ``flow/pin_table.py`` writes the pin table from the final DEF, and ``make check-pin-table``, part of
+       ``make signoff``, fails when the committed table differs from the layout.
+     - ``make check-pin-table`` in the closure run. It failed once on a DEF with one ``est_data`` pin moved by
+       1 um.
+     - Passes on the closure layout.
+   * - C3
+     - The bound of 10 cycles from SRAM read to SRAM write within an FFT pass was checked only by the FFT unit
+       bench, which CI did not run.
+     - Minor
+     - The FFT unit bench runs in ``make ci`` (about 16 seconds). It reports the largest gap and fails when no
+       write was timed or a read is left without its write.
+     - ``make unit-fft``: 9 cycles at FFT_PAR 4 and 8 at FFT_PAR 8. A copy of the RTL with one more butterfly
+       stage reads 10 and passes, and one with two more reads 11 and fails.
+     - Passes in CI. The failing copy is made by hand, not by a committed script.
+   * - C4
+     - A symbol drop and an overflow in one ``clk`` cycle were specified but not tested (T2).
+     - Minor
+     - See T2. The case is reachable from the ports, so the specification needs no note that it is not.
+     - The sample-store unit bench (T2).
+     - Passes. The open row for it is gone from the pending list.
+   * - C5
+     - None of the project's layout, netlist and view checks had been seen to fail on a bad input.
+     - Minor
+     - ``checks/make_bad_inputs.py`` makes a bad copy of each check's input. The views check passed a folder
+       without one file and now fails on any missing or empty hand-off file.
+     - Run record, The project's own checks on bad inputs.
+     - All eight checks fail on their bad inputs and pass on the good ones. Two weaknesses are listed there.
+   * - C6
+     - About 6,800 of the routed cells were hold buffers, without a count by cause. The count by class found
+       two faults: 253 scan links joined flops on different clock trees (586 buffers), and the clock divider,
+       clocked at the root, sat mid-chain with 8 buffers on its link out.
+     - Minor
+     - The stitch keeps each clock's flops together and starts and ends every chain on ``clk`` flops, and the
+       divider's register stays out of the chains. ``make hold-buffers`` counts the buffers by class. The
+       remaining classes follow from the margins and the port budgets and were left as they are.
+     - ``make hold-buffers`` on the closure layout.
+     - 6,035 hold buffers, against 6,556, and none on a link between clock trees (run record, Closure run).
+   * - C7
+     - Four statements no longer held: this table said that no bench run reaches the stale-estimate discard,
+       the README's DRC row did not say that the deck ran on a fifth of the die's windows, the README's figures
+       named a commit from before the bench changed, and nothing said that the block is flat.
+     - Minor
+     - The statements are mended in this table and the README.
+     - Reading of the changed text.
+     - Done.
+   * - C8
+     - The block's timing models give the top its only view of the ports, and nothing held them to the block's
+       own timing. Their clock-to-output arcs carry no derate and came out up to 24 ps optimistic at SS.
+     - Minor
+     - ``make check-timing-model``, part of ``make signoff``, compares every port's setup, hold and output
+       delay in the SS and FF models with flat timing of the final netlist, within 3 ps. The views' manifest and
+       the integration notes tell the top to derate the instances by 5% and to repeat the reset exceptions.
+     - ``make check-timing-model`` in the closure run. It failed once on a model with one hold arc lowered by
+       10 ps and once on one with a setup arc removed.
+     - Passes on the closure layout (run record, Timing model check).
