@@ -144,3 +144,20 @@ Not run through make: ``check-floorplan``, ``check-clock-tree``, ``check-gds-lay
 Weaknesses seen in these runs and left open: the layer check knows only the layer numbers that the platform's
 layer map names, so a shape on an unnamed number (say 100/0) would pass it. The clock-tree check's slew items read
 only the Liberty limits, because the SDC sets no clock slew limit; sign-off judges clock pin slew itself.
+
+Checks added since
+------------------
+
+Two checks came later and were each seen to fail once. ``make check-pin-table`` on a copy of the final DEF with
+``est_data[0]`` moved from y 65.004 to 66.012 um printed the changed table line and exited 1 (make's status 2):
+
+.. code-block:: text
+
+   11c11
+   < ``est_data[159:0]``     160  west  M4    34.188 to 78.828 66.012 ...
+   > ``est_data[159:0]``     160  west  M4    34.188 to 78.828 65.004 ...
+   make: *** [flow/pins.mk:20: check-pin-table] Error 1
+
+``make check-timing-model`` failed on a copy of the FF model with the ``s_axis_tvalid`` hold arc lowered by 10 ps
+and on a copy of the SS model without the ``est_valid`` setup arc (run record, Timing model check). The hold-buffer
+report is not a pass or fail, but it fails without a database (ORD-0007) and on one without hold buffers.

@@ -1,6 +1,6 @@
 # Sign-off's power sources: each M7 strap under a bump landing of its rail
 #
-#   tclsh signoff/bumps.tcl build/pnr/bumps.txt build/pnr/labasa_pnc.def > signoff/labasa_pnc.power.toml
+#   tclsh signoff/bumps.tcl build/pnr/bumps.txt build/pnr/pdn.def > signoff/labasa_pnc.power.toml
 #
 # The layout flow places the bumps and lists each as rail, x, y and landing size in
 # um. A landing is a square that contacts every strap of its rail beneath it over
