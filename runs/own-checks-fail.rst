@@ -160,4 +160,4 @@ Two checks came later and were each seen to fail once. ``make check-pin-table`` 
 
 ``make check-timing-model`` failed on a copy of the FF model with the ``s_axis_tvalid`` hold arc lowered by 10 ps
 and on a copy of the SS model without the ``est_valid`` setup arc (run record, Timing model check). The hold-buffer
-report is not a pass or fail, but it fails without a database (ORD-0007) and on one without hold buffers.
+report is not a pass or fail, but it fails without a database and on one without hold buffers.
