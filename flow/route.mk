@@ -57,4 +57,4 @@ check-clock-tree: $(PNR_RESULTS)/final.odb
 	done
 
 check-gds-layers: $(FINAL_GDS)
-	$(KLAYOUT_PYTHON) checks/check_gds_layers.py --lyt $(KIT)/KLayout/asap7.lyt --gds $<
+	$(KLAYOUT_PYTHON) checks/check_gds_layers.py --lyt $(KIT)/KLayout/asap7.lyt $(addprefix --cell-gds ,$(CELL_GDS)) --gds $<

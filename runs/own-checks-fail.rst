@@ -141,9 +141,22 @@ The same commands on the files in ``build/pnr`` found no difference.
 Not run through make: ``check-floorplan``, ``check-clock-tree``, ``check-gds-layers``, ``check-views`` and
 ``check-power-sources``. Their rules' commands ran instead, as shown above.
 
-Weaknesses seen in these runs and left open: the layer check knows only the layer numbers that the platform's
-layer map names, so a shape on an unnamed number (say 100/0) would pass it. The clock-tree check's slew items read
-only the Liberty limits, because the SDC sets no clock slew limit; sign-off judges clock pin slew itself.
+Weaknesses seen in these runs: the layer check knew only the layer numbers that the platform's layer map names,
+so a shape on a number it does not name would have passed. It now also fails on any layer that neither the map nor
+the cells' own layouts name. On the GDS of the closure run it failed at once, on seven shapes on 26/0, the soft
+placement blockages over the macro channels, which the GDS merge had written onto a layer number that the kit does
+not use:
+
+.. code-block:: text
+
+   $ $PYTHON_EXE checks/check_gds_layers.py --lyt .../asap7.lyt --cell-gds ..._L_220121a.gds \
+       --cell-gds ..._SL_220121a.gds --gds build/pnr/labasa_pnc.gds
+         26/0: not named by the layer map or the cells, the first shape at (37.41,95.544;53.458,179.544)
+   FAIL  labasa_pnc: shapes on 1 layers that the kit does not name
+
+The merge now leaves placement blockages out, and the same DEF merged again passes. The clock-tree check's slew
+items read only the Liberty limits, because the SDC sets no clock slew limit; sign-off judges clock pin slew
+itself.
 
 Checks added since
 ------------------
