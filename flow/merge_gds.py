@@ -39,8 +39,12 @@ tree.write(args.lyt_copy)
 
 technology = db.Technology()
 technology.load(args.lyt_copy)
+# The soft placement blockages over the macro channels would land on a layer
+# number that the kit does not name, which the modem's merge would carry
+options = technology.load_layout_options
+options.lefdef_config.produce_placement_blockages = False
 layout = db.Layout()
-layout.read(args.def_file, technology.load_layout_options)
+layout.read(args.def_file, options)
 tops = layout.top_cells()
 if len(tops) != 1:
     sys.exit(f"merge_gds: {len(tops)} top cells in {args.def_file}")
