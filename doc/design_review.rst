@@ -334,7 +334,10 @@ says what has run and what has not.
      - ``checks/make_bad_inputs.py`` makes a bad copy of each check's input. The views check passed a folder
        without one file and now fails on any missing or empty hand-off file.
      - Run record, The project's own checks on bad inputs.
-     - All eight checks fail on their bad inputs and pass on the good ones. Two weaknesses are listed there.
+     - All eight checks fail on their bad inputs and pass on the good ones. The layer check also missed layers
+       that the layer map does not name; made to fail on them, it found placement blockages on 26/0 in the
+       closure run's GDS, which the merge now leaves out. The clock-tree check's slew items read only the
+       Liberty limits.
    * - C6
      - About 6,800 of the routed cells were hold buffers, without a count by cause. The count by class found
        two faults: 253 scan links joined flops on different clock trees (586 buffers), and the clock divider,
