@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is the block that the closure run rebuilt from a clean clone of commit 01c9ca9 (run record, Closure
-run). On that same build, with ``runs/signoff.csv`` as the closure run had recorded it and nothing on the pending
+Release 1.0 is the block that the second closure run rebuilt from a clean clone of commit 2979beb (run record,
+Second closure run). On that same build, with ``runs/signoff.csv`` as the closure run had recorded it and nothing on the pending
 list, sign-off's release bars ran in full:
 
 .. code-block:: text
@@ -21,8 +21,8 @@ list, sign-off's release bars ran in full:
             exceptions=11 excepted_endpoints=168 max_delays_ns=6.795
    SIGNOFF PASS labasa_pnc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The run took 24 minutes on 8 cores. Its report marks it as a release run, with no check left out. Every figure
-equals the closure run's, and the record check found all 17 within 2% of the recorded ones. The not-applicable
+The run took 25 minutes on 8 cores. Its report marks it as a release run, with no check left out. Every figure
+equals the closure runs', and the record check found all 17 within 2% of the recorded ones. The not-applicable
 checks have nothing to judge here: no frozen design to compare with, no antenna rules in the kit, no committed
 views to rebuild, no hardened block inside, and no fault of the project's own listed.
 
@@ -41,7 +41,5 @@ Static drop, VDD and VSS       2.5% per rail                  1.58%, 1.66%
 Power at TT, workload          none                           136.8 mW (estimate)
 ============================== ============================== ======================
 
-Since commit 01c9ca9 the repository has gained records and documents, a usage comment in the power-source
-script, and ``make views`` as a step of ``make signoff``; none of them changes the layout or the sign-off's
-inputs. Left as they were: the DRC deck's sample of 107 of the die's 532 windows (other draws are in the run
+Since commit 2979beb the repository has gained records and documents only. Left as they were: the DRC deck's sample of 107 of the die's 532 windows (other draws are in the run
 table), the SRAM figures that rest on typical-only views, and the ECO stage, which this release did not need.

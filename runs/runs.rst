@@ -17,7 +17,8 @@ Second whole sign-off       fd3350e   sign-off     +37.5   0       +12.5  -     
 ECO, hold margin 14 ps      fd3350e   ECO          +31.7   0       +14.0  -          0     -            eco-1.rst
 Third whole sign-off        182c57d   sign-off     +37.2   0       +11.6  12 edges   0     9,671        signoff-3.rst
 Closure run, clean rebuild  01c9ca9   sign-off     +61.3   0       +11.6  36 edges   0     9,547        closure-1.rst
-Release 1.0, release bars  01c9ca9   sign-off     +61.3   0       +11.6  36 edges   0     9,547        release-1.0.rst
+Second closure run          2979beb   sign-off     +61.3   0       +11.6  36 edges   0     9,547        closure-2.rst
+Release 1.0, release bars   2979beb   sign-off     +61.3   0       +11.6  36 edges   0     9,547        release-1.0.rst
 =========================== ========= ============ ======= ======= ====== ========== ===== ============ ==========================
 
 \* synthesis's own layout estimate of the miss, worst clock. Area is standard cells without the macros.
