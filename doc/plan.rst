@@ -452,8 +452,8 @@ current. That current must cross the strip in x, which only M6 does well. So whe
 more than a quarter pitch (12.5 um) from the core edge, ``flow/pdn.tcl`` adds a second M6 strap of that rail in
 the gap above each of its own, from the edge to 8 um past the column, and joins it to the rail's M5 and M7 straps
 with the grid's vias. On this die that is 35 VSS straps in each of the two strips, over the store, the east banks
-and the east edge's logic. Without them the routed layout read 2.46% on VSS at bank a3 and 1.57% on VDD; with
-them, the same layout and power read 1.66% and 1.57% (run record, Closure run).
+and the east edge's logic. Without them the second sign-off's layout read 2.45% on VSS at bank a3 and 1.57% on VDD.
+Sign-off on the closure run's layout, with them, read 1.66% and 1.58% (run record, Closure run).
 
 The kit's extraction rules give 0.46, 0.38 and 0.40 ohm a square on M5, M6 and M7. The deck limits M6 and M7 to
 0.64 um, and widths must be odd multiples of the minimum, so 0.544 um is the widest strap and also the one that
