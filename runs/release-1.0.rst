@@ -41,5 +41,11 @@ Static drop, VDD and VSS       2.5% per rail                  1.58%, 1.66%
 Power at TT, workload          none                           136.8 mW (estimate)
 ============================== ============================== ======================
 
-Since commit 2979beb the repository has gained records and documents only. Left as they were: the DRC deck's sample of 107 of the die's 532 windows (other draws are in the run
-table), the SRAM figures that rest on typical-only views, and the ECO stage, which this release did not need.
+Sign-off's DRC deck judges 107 of the die's 532 windows a run, drawn by a seed. Four more draws on the same
+GDS (``signoff run signoff/labasa_pnc.toml --only drc --seed N`` for N = 1 to 4, about 10 minutes each) all
+passed; their unjudged markers lay in 14 or 15 of the rules that stock blocks also break (57,316 to 59,280
+markers). Windows may repeat between draws, so together they judge less than five times 107.
+
+Since commit 2979beb the repository has gained records and documents only. Left as they were: the SRAM figures
+that rest on typical-only views, the TT model's comparison with flat timing, and the ECO stage, which this
+release did not need.

@@ -19,6 +19,7 @@ Third whole sign-off        182c57d   sign-off     +37.2   0       +11.6  12 edg
 Closure run, clean rebuild  01c9ca9   sign-off     +61.3   0       +11.6  36 edges   0     9,547        closure-1.rst
 Second closure run          2979beb   sign-off     +61.3   0       +11.6  36 edges   0     9,547        closure-2.rst
 Release 1.0, release bars   2979beb   sign-off     +61.3   0       +11.6  36 edges   0     9,547        release-1.0.rst
+DRC, seeds 1 to 4           2979beb   sign-off     -       -       -      -          0     -            release-1.0.rst
 =========================== ========= ============ ======= ======= ====== ========== ===== ============ ==========================
 
 \* synthesis's own layout estimate of the miss, worst clock. Area is standard cells without the macros.
