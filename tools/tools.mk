@@ -6,6 +6,9 @@ SIM ?= poppy
 EQUIV ?= eqcheck
 OPENROAD ?= openroad
 
+# laypnr's own timer settings for every layout session
+export PNR_TOOL_SETTINGS := tools/pnr_settings.tcl
+
 THREADS ?= 8
 
 # Four-state simulation: files list, top, seed, plusargs
@@ -133,5 +136,8 @@ sim-bench:
 
 .PHONY: sim-bench
 
-# The layout tool's hold repair pads only the endpoints that miss, in the ECO stage
+# laypnr's hold repair pads only the endpoints that miss the margin, in the route
+# and ECO stages. By default it also pads some that meet it, against crosstalk,
+# which sign-off does not time.
+export HOLD_REPAIR_OPTIONS ?= -hold_missed_only
 ECO_HOLD_OPTIONS ?= -hold_missed_only
