@@ -16,6 +16,7 @@ include flow/route.mk
 include flow/views.mk
 include flow/eco.mk
 include checks/checks.mk
+include checks/hold_correlation.mk
 include flow/pins.mk
 include signoff/signoff.mk
 include tests/unit/control/control.mk

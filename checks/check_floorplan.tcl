@@ -56,7 +56,7 @@ result "routing layers" $layer_ok "technology [join $tech_layers], signals $min_
 # Utilization at the floorplan, scan flops counted: the floorplan's cells are
 # read from its DEF, its core is the placed layout's
 set floorplan_def $result_dir/floorplan.def
-set placed_def $result_dir/placed.def
+set placed_def [setting CHECK_FLOORPLAN_DEF $result_dir/placed.def]
 foreach def [list $floorplan_def $placed_def] {
   if {![file exists $def]} {
     result "inputs" 0 "missing $def"

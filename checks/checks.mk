@@ -5,9 +5,14 @@ CHECK_NETLIST ?= $(PNR_RESULTS)/labasa_pnc.v
 RESET_X_RTL ?= rtl
 MAX_SLVT_PERCENT ?=
 
-.PHONY: own-checks scan-chains scan-shift reset-x vt-mix
+.PHONY: own-checks scan-chains scan-shift reset-x vt-mix check-floorplan-final
 
-own-checks: scan-shift reset-x vt-mix check-floorplan check-clock-tree check-gds-layers
+own-checks: scan-shift reset-x vt-mix check-floorplan check-floorplan-final check-clock-tree check-gds-layers
+
+# The floorplan and scan targets again on the final layout, whose chains were
+# stitched again after the clock tree
+check-floorplan-final: $(FINAL_DEF)
+	CHECK_FLOORPLAN_DEF=$(FINAL_DEF) $(OPENROAD) -no_init -no_splash -exit checks/check_floorplan.tcl
 
 # Chains of the routed netlist, on a copy so that a new layout can't change it midway
 scan-chains:

@@ -1,8 +1,8 @@
 # Hold buffers of the routed layout, counted by the kind of path that each one pads
 #
-# A report, not a pass or fail: it fails only where it can't read the layout or
-# finds no hold buffer. Each buffer takes the class of the worst hold path through
-# it over the flow's four scenes.
+# A report, not a pass or fail: it fails only where it can't read the layout,
+# finds no hold buffer or misses a figure that it reports. Each buffer takes the
+# class of the worst hold path through it over the flow's four scenes.
 
 source flow/settings.tcl
 set report_file [setting HOLD_BUFFERS_REPORT $result_dir/hold_buffers.txt]
@@ -32,6 +32,8 @@ add_shift_mode
 foreach scene $scenes {
   read_spef -corner $scene $result_dir/${design}_[regsub {^shift_} $scene {}].spef
 }
+source $sdc_file
+add_shift_mode
 
 proc report_text {command} {
   sta::redirect_string_begin
@@ -80,17 +82,32 @@ proc domain_of {inst} {
   return [dict get $::domains $name]
 }
 
-# Early and late arrival of a clock at a register in one scene, in ps
-proc clock_arrival {inst scene clock} {
+# Early and late arrival of a clock at a pin in one scene, in ps, kept for
+# the sections that ask again
+set arrivals [dict create]
+proc pin_arrival {pin scene clock} {
+  set key [list [get_full_name $pin] $scene $clock]
+  if {![dict exists $::arrivals $key]} {
+    set text [report_text {report_arrival -scene $scene -digits 2 $pin}]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "no arrival of $clock at [get_full_name $pin] in $scene"
+    }
+    dict set ::arrivals $key [list $early $late]
+  }
+  return [dict get $::arrivals $key]
+}
+
+proc clock_pin {inst} {
   set pin [lindex [get_pins -of_objects $inst -filter "is_register_clock"] 0]
   if {$pin eq ""} {
     error "[get_full_name $inst] has no clock pin"
   }
-  set text [report_text {report_arrival -scene $scene -digits 2 $pin}]
-  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    error "no arrival of $clock at [get_full_name $pin] in $scene"
-  }
-  return [list $early $late]
+  return $pin
+}
+
+# The same at a register
+proc clock_arrival {inst scene clock} {
+  return [pin_arrival [clock_pin $inst] $scene $clock]
 }
 
 proc pin_kind {pin} {
@@ -189,6 +206,14 @@ foreach inst $hold_buffers {
   set path_key "[get_full_name $start] [get_full_name $end] $scene"
   dict set record path $path_key
   dict set paths $path_key [dict create slack $slack stages $stages]
+
+  # What the port and SRAM sections need of the path
+  if {$class in {b e}} {
+    dict set paths $path_key [dict merge [dict get $paths $path_key] [dict create padding $padding scene $scene \
+      start $start end $end start_kind $start_kind arrival [get_property $path arrival] \
+      hold [expr {1e12 * [$path margin]}] start_clock [get_name [get_property $path startpoint_clock]] \
+      end_clock [get_name [get_property $path endpoint_clock]] end_clock_pin [get_property $path endpoint_clock_pin]]]
+  }
   if {$start_kind eq "register"} {
     dict set record launch [get_property $start instance]
   }
@@ -373,6 +398,218 @@ foreach scene {slow fast} {
     error "no lite_clk source latency in scene $scene"
   }
   puts $out "  $scene: $early to $late ps"
+}
+
+# Reference pins of the minimum input delays in one mode, read back from the
+# timer, since the SDC picks them when it is read and records no choice here
+proc input_references {mode} {
+  set channel [file tempfile sdc_copy hold_buffers.sdc]
+  close $channel
+  write_sdc -mode $mode -no_timestamp $sdc_copy
+  set channel [open $sdc_copy]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  file delete $sdc_copy
+  set references [dict create]
+  foreach line $lines {
+    if {![string match "set_input_delay *" $line] || [string match "* -max *" $line]} {
+      continue
+    }
+    if {![regexp {\s-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock] || \
+        ![regexp {\[get_ports \{([^\}]+)\}\]\s*$} $line -> ports]} {
+      error "unread input delay in mode $mode: $line"
+    }
+    set reference ""
+    regexp {\s-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> reference
+    foreach port $ports {
+      dict set references $port $clock $reference
+    }
+  }
+  if {![dict size $references]} {
+    error "no minimum input delay in mode $mode"
+  }
+  return $references
+}
+
+set references [dict create]
+proc reference_pin {port scene clock} {
+  set mode [expr {[string match shift_* $scene] ? "shift" : "func"}]
+  if {![dict exists $::references $mode]} {
+    dict set ::references $mode [input_references $mode]
+  }
+  set name [get_full_name $port]
+  if {![dict exists $::references $mode $name $clock] || [dict get $::references $mode $name $clock] eq ""} {
+    error "$name has no minimum input delay on $clock with a reference pin in mode $mode"
+  }
+  set pins [get_pins [dict get $::references $mode $name $clock]]
+  if {[llength $pins] != 1} {
+    error "reference pin [dict get $::references $mode $name $clock] of $name names [llength $pins] pins"
+  }
+  return [lindex $pins 0]
+}
+
+# Worst path of each group and endpoint of a class, as path keys
+proc worst_paths {class} {
+  set worst [dict create]
+  foreach record $::records {
+    if {[dict get $record class] ne $class} {
+      continue
+    }
+    set key [list [dict get $record detail] [get_full_name [dict get $::paths [dict get $record path] end]]]
+    if {![dict exists $worst $key] || [dict get $record slack] < [dict get $::paths [dict get $worst $key] slack]} {
+      dict set worst $key [dict get $record path]
+    }
+  }
+  return $worst
+}
+
+# Clock arrivals and delays of one path, in ps: the launch is the register's
+# clock pin, or for a port the reference of its input delay
+proc path_figures {path_key} {
+  set facts [dict get $::paths $path_key]
+  dict with facts {
+    if {$start_kind eq "port"} {
+      set launch_pin [reference_pin $start $scene $start_clock]
+    } elseif {$start_kind eq "register"} {
+      set launch_pin [clock_pin [get_property $start instance]]
+    } else {
+      error "no launch clock pin for [get_full_name $start]"
+    }
+    if {$end_clock_pin eq "" || $end_clock_pin eq "NULL"} {
+      error "no capture clock pin for [get_full_name $end]"
+    }
+    set launch [lindex [pin_arrival $launch_pin $scene $start_clock] 0]
+    set capture [lindex [pin_arrival $end_clock_pin $scene $end_clock] 1]
+    return [dict create scene $scene padding $padding depth [dict size $stages] hold $hold launch_pin $launch_pin \
+      launch_clock $start_clock launch $launch capture_pin $end_clock_pin capture $capture \
+      data [expr {$arrival - $launch - $padding}]]
+  }
+}
+
+# Lowest, median and highest of a list
+proc spread {values} {
+  set sorted [lsort -real $values]
+  return [list [lindex $sorted 0] [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted end]]
+}
+
+# Input ports by group
+set port_paths [worst_paths b]
+set groups [dict create]
+set reference_keys {}
+foreach {key path_key} $port_paths {
+  lassign $key detail endpoint
+  set figures [path_figures $path_key]
+  dict set figures endpoint $endpoint
+  dict lappend groups $detail $figures
+  set mode [expr {[string match shift_* [dict get $figures scene]] ? "shift" : "func"}]
+  set reference [list [get_full_name [dict get $figures launch_pin]] [dict get $figures launch_clock] $mode \
+    [dict get $figures scene]]
+  if {$reference ni $reference_keys} {
+    lappend reference_keys $reference
+  }
+}
+set reference_names [lsort -unique [lmap reference $reference_keys {lindex $reference 0}]]
+puts $out ""
+puts $out "Padded input port endpoints by group, each at the scene of its worst path. Skew is the capture register's"
+puts $out "late clock arrival less the early arrival at the reference register of the port's input delay, Data the"
+puts $out "arrival at D less that reference arrival (the minimum input delay is 0 ps) and less the hold buffers,"
+puts $out "and Hold the capture pin's library hold time, in ps. Ref numbers the reference pins listed below."
+puts $out [format "  %-26s %9s %-16s %6s %6s %6s %7s %6s  %s" Group Endpoints Scenes "Skew" "median" "max" \
+  "Data md" "Hold md" Ref]
+if {![dict size $groups]} {
+  puts $out "  none"
+}
+foreach detail [lsort [dict keys $groups]] {
+  set items [dict get $groups $detail]
+  set scenes_seen [lsort -unique [lmap item $items {dict get $item scene}]]
+  set numbers [lsort -unique -integer [lmap item $items {
+    expr {[lsearch -exact $reference_names [get_full_name [dict get $item launch_pin]]] + 1}
+  }]]
+  lassign [spread [lmap item $items {expr {[dict get $item capture] - [dict get $item launch]}}]] low middle high
+  puts $out [format "  %-26s %9d %-16s %6.1f %6.1f %6.1f %7.1f %6.1f  %s" $detail [llength $items] [join $scenes_seen ,] \
+    $low $middle $high [lindex [spread [lmap item $items {dict get $item data}]] 1] \
+    [lindex [spread [lmap item $items {dict get $item hold}]] 1] [join $numbers ,]]
+}
+
+# The references against the mean arrival of their clock's registers on the
+# final parasitics, which the SDC aims at
+puts $out ""
+puts $out "Reference pins of those input delays: early and late arrival at the scene, and the midpoint less the mean"
+puts $out "midpoint of the clock's registers on the final parasitics, in ps."
+puts $out [format "  %3s %-9s %-6s %-11s %7s %7s %9s  %s" Ref Clock Mode Scene Early Late "Off mean" Pin]
+foreach reference [lsort -index 0 [lsort -index 3 $reference_keys]] {
+  lassign $reference name clock mode scene
+  lassign [pin_arrival [get_pins $name] $scene $clock] early late
+  set_mode $mode
+  set mean [mean_clock_arrival $clock $scene]
+  set_mode func
+  if {$mean == 0} {
+    error "no mean arrival of $clock in $scene"
+  }
+  puts $out [format "  %3d %-9s %-6s %-11s %7.1f %7.1f %9.1f  %s" [expr {[lsearch -exact $reference_names $name] + 1}] \
+    $clock $mode $scene $early $late [expr {($early + $late) / 2 - $mean}] $name]
+}
+
+# SRAM inputs by master and pin
+set sram_paths [worst_paths e]
+set groups [dict create]
+foreach {key path_key} $sram_paths {
+  dict lappend groups [lindex $key 0] [path_figures $path_key]
+}
+puts $out ""
+puts $out "Padded SRAM input pins by master and pin, each at the scene of its worst path. Hold is the library hold"
+puts $out "time at the pin, Skew the launch register's early clock arrival less the late arrival at the SRAM's clock"
+puts $out "pin (below 0: the SRAM clock comes later), and Data the arrival at the pin less that launch arrival and"
+puts $out "less the hold buffers, clock to output included, in ps. No common path is credited."
+puts $out [format "  %-26s %5s %-16s %7s %6s %7s %6s %6s %7s %6s" Group Pins Scenes "Hold md" max "Skew" median max \
+  "Data md" max]
+if {![dict size $groups]} {
+  puts $out "  none"
+}
+foreach detail [lsort [dict keys $groups]] {
+  set items [dict get $groups $detail]
+  set scenes_seen [lsort -unique [lmap item $items {dict get $item scene}]]
+  lassign [spread [lmap item $items {dict get $item hold}]] - hold_middle hold_high
+  lassign [spread [lmap item $items {expr {[dict get $item launch] - [dict get $item capture]}}]] low middle high
+  lassign [spread [lmap item $items {dict get $item data}]] - data_middle data_high
+  puts $out [format "  %-26s %5d %-16s %7.1f %6.1f %7.1f %6.1f %6.1f %7.1f %6.1f" $detail [llength $items] \
+    [join $scenes_seen ,] $hold_middle $hold_high $low $middle $high $data_middle $data_high]
+}
+
+# Input port endpoints with the most padding, and the leaf that clocks them
+set padded [dict create]
+foreach {key path_key} $port_paths {
+  lassign $key detail endpoint
+  set figures [path_figures $path_key]
+  if {![dict exists $padded $endpoint] || [dict get $figures padding] > [dict get $padded $endpoint padding]} {
+    dict set padded $endpoint [dict merge $figures [dict create detail $detail]]
+  }
+}
+set die [$block getDieArea]
+puts $out ""
+puts $out "The 10 input port endpoints with the most hold buffer delay on their worst path: that delay and the"
+puts $out "buffers, the skew to the reference as above, and the cell that drives the register's clock pin with its"
+puts $out [format "centre in um (die %.1f by %.1f um, west edge at x = 0)." [expr {double([$die dx]) / $dbu}] \
+  [expr {double([$die dy]) / $dbu}]]
+puts $out [format "  %6s %7s %6s %15s  %-34s %s" Delay Buffers Skew "Leaf x, y" "Leaf (cell)" Endpoint]
+set ranked [lsort -real -decreasing -index 1 [lsort -index 0 [lmap {endpoint figures} $padded {
+  list $endpoint [dict get $figures padding]
+}]]]
+if {![llength $ranked]} {
+  puts $out "  none"
+}
+foreach item [lrange $ranked 0 9] {
+  set figures [dict get $padded [lindex $item 0]]
+  set drivers [get_pins -of_objects [get_nets -of_objects [dict get $figures capture_pin]] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    error "[get_full_name [dict get $figures capture_pin]] has [llength $drivers] drivers"
+  }
+  set leaf [get_property [lindex $drivers 0] instance]
+  set box [[sta::sta_to_db_inst $leaf] getBBox]
+  puts $out [format "  %6.1f %7d %6.1f %7.1f,%7.1f  %-34s %s" [dict get $figures padding] [dict get $figures depth] \
+    [expr {[dict get $figures capture] - [dict get $figures launch]}] \
+    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+    "[get_full_name $leaf] ([regsub {_ASAP7.*} [get_property $leaf ref_name] {}])" [lindex $item 0]]
 }
 close $out
 

@@ -39,9 +39,11 @@ proc add_shift_mode {} {
   set_mode func
 }
 
-# Hold repair keeps this much in hand at every scene, for the parasitics
-# still to come and for flat timing at the modem top
-set hold_margin 10
+# Hold repair keeps this much in hand at every scene: the most that the
+# repair's view of an endpoint near the worst slack exceeded sign-off's on the
+# closure layout (5.2 ps, shift mode at SS), and 2 ps for another layout. The
+# plan's closure section gives the measurement.
+set hold_margin 7.2
 
 # Worst and total slack of setup and hold in each scene, in ps
 proc report_corners {title} {
@@ -53,4 +55,33 @@ proc report_corners {title} {
     }
     puts [format "%s, %s: setup wns %.1f tns %.1f ps, hold wns %.1f tns %.1f ps" $title [$scene name] {*}$figures]
   }
+}
+
+# Worst hold slack of every endpoint in each scene, as a table in ps. Paths
+# come by path group, so an endpoint that two clocks capture can appear
+# twice. The timer's names are bare, as in sign-off's tables
+# (beat_count[0]$_SDFFE_PP0P_/D), where the database escapes the brackets.
+proc write_hold_slacks {table_file} {
+  set out [open $table_file w]
+  puts $out "scene\tendpoint\tslack_ps"
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    set worst [dict create]
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 10000000 -endpoint_path_count 1] {
+      set name [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+        dict set worst $name $slack
+      }
+    }
+    if {![dict size $worst]} {
+      close $out
+      error "no hold endpoint in scene $scene"
+    }
+    dict for {name slack} $worst {
+      puts $out [format "%s\t%s\t%.3f" $scene $name $slack]
+    }
+    puts [format "hold endpoints, %s: %d, worst %.1f ps" $scene [dict size $worst] \
+      [tcl::mathfunc::min {*}[dict values $worst]]]
+  }
+  close $out
 }

@@ -113,10 +113,14 @@ estimate_parasitics -placement
 report_clock_latency -scenes slow
 report_corners "after the tree"
 
-# Repair: setup at the slow corner, hold in every scene with a margin
+# Scan links between flops of one leaf
+source flow/scan_order.tcl
+estimate_parasitics -placement
+
+# Repair: slew, load and setup. Hold waits for the extracted routes, so that it
+# is padded once, against the parasitics that sign-off will see.
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -12,18 +12,19 @@ write_db $result_dir/final.odb
 write_def $result_dir/$design.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $result_dir/$design.v
 
-# The kit has one set of extraction rules, so both corners get the same
-# extraction under their own names
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {slow fast} {
-  write_spef $result_dir/${design}_$corner.spef
-}
+# Parasitics as sign-off extracts them, one extraction under each corner's name
+set ::env(EXTRACT_DEF) $result_dir/$design.def
+set ::env(EXTRACT_SPEF) [list $result_dir/${design}_slow.spef $result_dir/${design}_fast.spef]
+exec {*}$::env(PNR_EXTRACTOR) flow/extract.tcl > $result_dir/final_extract.log 2>@1
 
 # Timing on the extracted parasitics, each corner from its own file
 foreach scene {slow fast shift_slow shift_fast} {
   read_spef -corner $scene $result_dir/${design}_[regsub {^shift_} $scene {}].spef
 }
+
+# Port budgets placed again on the extracted clock tree, as sign-off places them
+source $sdc_file
+add_shift_mode
 report_corners "routed, extracted"
 report_clock_latency -scenes slow
 report_check_types -max_delay -violators -scenes slow -format end

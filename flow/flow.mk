@@ -9,7 +9,7 @@ export PLATFORM_BUILD PNR_RESULTS PNR_NETLIST PNR_SDC
 
 SEVEN_LAYER := $(PLATFORM_BUILD)/asap7_tech_1x_201209.lef
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
-PNR_COMMON := flow/settings.tcl
+PNR_COMMON := flow/settings.tcl $(PNR_TOOL_SETTINGS)
 PNR_CONSTRAINTS := $(PNR_SDC) $(wildcard constraints/*.sdc)
 
 .PHONY: seven-layer test-seven-layer floorplan place check-floorplan

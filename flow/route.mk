@@ -4,6 +4,9 @@ KIT := $(FLOW_HOME)/platforms/asap7
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PNR_CORNERS := flow/corners.tcl
 
+# Extraction as sign-off runs it, called by the route and final stages
+export PNR_EXTRACTOR = $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit
+
 FINAL_DEF := $(PNR_RESULTS)/labasa_pnc.def
 FINAL_GDS := $(PNR_RESULTS)/labasa_pnc.gds
 PICTURE ?= $(PNR_RESULTS)/labasa_pnc.png
@@ -20,14 +23,14 @@ CLOCK_MAX_SLEW ?=
 
 .PHONY: cts route final gds picture check-clock-tree check-gds-layers
 
-$(PNR_RESULTS)/cts.odb: flow/cts.tcl $(PNR_CORNERS) $(PNR_COMMON) $(PNR_CONSTRAINTS) $(PNR_RESULTS)/placed.odb
+$(PNR_RESULTS)/cts.odb: flow/cts.tcl flow/scan_order.tcl flow/scan_flops.tcl $(PNR_CORNERS) $(PNR_COMMON) $(PNR_CONSTRAINTS) $(PNR_RESULTS)/placed.odb
 	$(PNR_RUN) -log $(PNR_RESULTS)/cts.log flow/cts.tcl
 
-$(PNR_RESULTS)/route.odb: flow/route.tcl $(PNR_CORNERS) $(PNR_COMMON) $(PNR_CONSTRAINTS) $(PNR_RESULTS)/cts.odb
+$(PNR_RESULTS)/route.odb: flow/route.tcl flow/extract.tcl $(PNR_CORNERS) $(PNR_COMMON) $(PNR_CONSTRAINTS) $(PNR_RESULTS)/cts.odb
 	$(PNR_RUN) -log $(PNR_RESULTS)/route.log flow/route.tcl
 
 # Also writes the final DEF, netlist and the parasitics of both corners
-$(PNR_RESULTS)/final.odb: flow/final.tcl $(PNR_CORNERS) $(PNR_COMMON) $(PNR_CONSTRAINTS) $(PNR_RESULTS)/route.odb
+$(PNR_RESULTS)/final.odb: flow/final.tcl flow/extract.tcl $(PNR_CORNERS) $(PNR_COMMON) $(PNR_CONSTRAINTS) $(PNR_RESULTS)/route.odb
 	$(PNR_RUN) -log $(PNR_RESULTS)/final.log flow/final.tcl
 
 $(FINAL_GDS): flow/merge_gds.py $(PNR_RESULTS)/final.odb $(CELL_GDS)

@@ -14,11 +14,12 @@ global_route -congestion_report_file $result_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners "after global route"
 
-# Repair on the global routes, which are then updated where it changed nets
+# Slew and load repair on the global routes, which are then updated where it
+# changed nets. Setup meets here with some 25 ps in hand. Setup repair is left
+# out, since on global routes it also pads hold, against estimates that the
+# extracted wires then overturn.
 global_route -start_incremental
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $result_dir/congestion_repair.rpt
 
@@ -33,16 +34,26 @@ repair_antennas
 detailed_route -output_drc $result_dir/route_drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 
-# Hold on the extracted wires: the routes change the clock network's delays
-# by up to 20 ps, so hold is repaired once more and the changed nets routed again
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $result_dir/route_extracted.spef
-read_spef $result_dir/route_extracted.spef
+# Hold, repaired only here. The routed layout is extracted as sign-off
+# extracts it, and the port budgets are placed again on the extracted clock
+# tree. The tools include keeps the repair to the endpoints under the margin.
+# The new buffers and the cells that they push aside are then routed.
+write_db $result_dir/routed.odb
+write_def $result_dir/routed.def
+set ::env(EXTRACT_DEF) $result_dir/routed.def
+set ::env(EXTRACT_SPEF) $result_dir/routed.spef
+exec {*}$::env(PNR_EXTRACTOR) flow/extract.tcl > $result_dir/routed_extract.log 2>@1
+read_spef $result_dir/routed.spef
+source $sdc_file
+add_shift_mode
 report_corners "after detailed route"
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[setting HOLD_REPAIR_OPTIONS {}]
 detailed_placement
 global_route -end_incremental
+
+# Hold as the repair leaves it, for the comparison with sign-off that sets the margin
+write_hold_slacks $result_dir/hold_repaired.tsv
 detailed_route -output_drc $result_dir/route_drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 

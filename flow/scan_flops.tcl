@@ -110,3 +110,83 @@ proc synchronizer_pairs {block flops} {
   }
   return $pairs
 }
+
+# A net left without loads goes, with the cells that only drove it
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  odb::dbNet_destroy $net
+  if {$driver eq "" || [[$driver getMaster] isSequential]} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      return
+    }
+    lappend inputs [$iterm getNet]
+  }
+  odb::dbInst_destroy $driver
+  foreach input $inputs {
+    remove_unloaded $input
+  }
+}
+
+# Clock of a flop: the clock ports and registers found by walking back from
+# its clock pin through clock gates, buffers and the clock muxes' inputs
+proc clock_sources {flop} {
+  set sources {}
+  set seen {}
+  set nets [list [[$flop findITerm CLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || $net in $seen} {
+      continue
+    }
+    lappend seen $net
+    foreach port [$net getBTerms] {
+      lappend sources [list port [$port getName]]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend sources [list register $inst]
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A A1 B1 CLK}} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return $sources
+}
+
+# A mux that passes clk or another clock counts as the other clock
+proc clock_domain {sources} {
+  if {[list port fe_clk] in $sources} {
+    return fe_clk
+  }
+  foreach source $sources {
+    if {[lindex $source 0] eq "register"} {
+      return lite_clk
+    }
+  }
+  return clk
+}

@@ -7,6 +7,11 @@ proc setting {name default} {
   return $default
 }
 
+# The layout tool's own settings, where the tools include names them
+if {[info exists ::env(PNR_TOOL_SETTINGS)] && $::env(PNR_TOOL_SETTINGS) ne ""} {
+  source $::env(PNR_TOOL_SETTINGS)
+}
+
 # Inputs
 set design labasa_pnc
 set kit_dir [file join $::env(FLOW_HOME) platforms asap7]

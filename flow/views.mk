@@ -60,8 +60,9 @@ $(VIEWS_DIR)/MANIFEST: flow/views.mk $(VIEW_FILES)
 	  echo "clocks reads them. Setup, hold and recovery arcs hold the 5% derate on cells and wires and 10% on the"; \
 	  echo "SRAMs. Clock-to-output and port-to-port arcs hold no derate and take the top's own 5% cell derate. The"; \
 	  echo "SRAMs have typical views only, so a model figure on a path that starts or ends at an SRAM is an estimate."; \
-	  echo "make check-timing-model holds the SS and FF models to flat timing of the final netlist and counts those"; \
-	  echo "figures."; \
+	  echo "make check-timing-model holds the SS, TT and FF models to flat timing of the final netlist and counts those"; \
+	  echo "figures. The TT model is held to flat timing at TT on the slow extraction that it was written on, so the"; \
+	  echo "check shows that the model reproduces the netlist on those parasitics, not that they are right at TT."; \
 	  echo; \
 	  echo "The AXI4-Lite ports relate to clk, since lite_clk is divided inside, and count from the clk edge that"; \
 	  echo "starts a lite_clk cycle. rst_n and fe_rst_n have no hold or removal arcs, since func.sdc takes hold off"; \
@@ -78,9 +79,10 @@ views: $(VIEWS_DIR)/MANIFEST
 check-views: $(VIEW_FILES)
 	$(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) -exit checks/check_views.tcl
 
-# Timing models at SS and FF against flat timing of the final netlist. A copy of
-# a model can be checked by naming it here.
+# Timing models at SS, TT and FF against flat timing of the final netlist. A
+# copy of a model can be checked by naming it here.
 MODEL_LIB_SLOW ?= $(VIEWS_DIR)/labasa_pnc_slow.lib
+MODEL_LIB_TYPICAL ?= $(VIEWS_DIR)/labasa_pnc_typical.lib
 MODEL_LIB_FAST ?= $(VIEWS_DIR)/labasa_pnc_fast.lib
 MODEL_CHECK_DIR ?= $(VIEWS_DIR)/model_check
 # 3 ps either way. The tables are read to 0.1 ps, and a lost derate or clock
@@ -97,9 +99,10 @@ $(MODEL_CHECK_DIR)/flat_ports_%.tsv: checks/check_timing_model.tcl $(PNR_COMMON)
 	MODEL_CHECK_CORNER=$* MODEL_CHECK_FIGURES=$@ $(PNR) -no_init -no_splash -threads $(VIEWS_THREADS) -exit \
 	  -log $(MODEL_CHECK_DIR)/flat_$*.log checks/check_timing_model.tcl
 
-check-timing-model: checks/compare_timing_model.py $(MODEL_LIB_SLOW) $(MODEL_LIB_FAST) \
-  $(MODEL_CHECK_DIR)/flat_ports_slow.tsv $(MODEL_CHECK_DIR)/flat_ports_fast.tsv
+check-timing-model: checks/compare_timing_model.py $(MODEL_LIB_SLOW) $(MODEL_LIB_TYPICAL) $(MODEL_LIB_FAST) \
+  $(MODEL_CHECK_DIR)/flat_ports_slow.tsv $(MODEL_CHECK_DIR)/flat_ports_typical.tsv $(MODEL_CHECK_DIR)/flat_ports_fast.tsv
 	status=0; \
 	$(call model_compare,$(MODEL_LIB_SLOW),slow) || status=1; \
+	$(call model_compare,$(MODEL_LIB_TYPICAL),typical) || status=1; \
 	$(call model_compare,$(MODEL_LIB_FAST),fast) || status=1; \
 	exit $$status
