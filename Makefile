@@ -17,6 +17,7 @@ include flow/views.mk
 include flow/eco.mk
 include checks/checks.mk
 include checks/hold_correlation.mk
+include checks/mutants.mk
 include flow/pins.mk
 include signoff/signoff.mk
 include tests/unit/control/control.mk
@@ -39,7 +40,7 @@ check-model: check-cases
 unit-front:
 	JOBS=$(THREADS) tests/unit/front/run_front.sh
 
-unit: unit-control unit-fft unit-front
+unit: unit-control unit-fft unit-front unit-store-reset unit-twiddle
 
 # Top-level bench, coverage and mutants through sign-off's function group
 bench:
@@ -50,7 +51,7 @@ early: $(PNR_RESULTS)/placed.def
 	$(SIGNOFF) run $(CONFIG) --early $(PNR_RESULTS)/placed.def -j $(THREADS) --out build/signoff/early
 
 # What every landing must pass
-ci: check-model unit-fft test-seven-layer bench sim-bench place check-floorplan equiv-placed early
+ci: check-model unit-fft unit-store-reset unit-twiddle test-seven-layer bench sim-bench place check-floorplan equiv-placed early
 
 # The block from a clean checkout to GDS, the whole sign-off and the project's own checks
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, SIGNOFF_FLAGS=--release runs the release bars

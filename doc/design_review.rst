@@ -366,3 +366,34 @@ says what has run and what has not.
      - ``make check-timing-model`` in the closure run. It failed once on a model with one hold arc lowered by
        10 ps and once on one with a setup arc removed.
      - Passes on the closure layout (run record, Timing model check).
+   * - M1
+     - Sign-off's mutant 3 holds the store's reset condition at 0 in the macro enable (``ram_enable`` in
+       ``pnc_sample_store``), so a reset that lands on a load gives the 256x256 macro one read in its first
+       cycle. No port shows it, since ``ram_held`` loads only behind the read pipeline that the reset clears,
+       but the equivalence checker, which compares macros at their pins, finds it different at ``ce_in``.
+     - Minor
+     - No RTL change. The store reset bench requires every macro to be idle in the cycle after a reset edge
+       and the next symbol to load in 2,048 / FFT_PAR beats, with resets in each of 12 cycles of a load.
+     - ``make unit-store-reset`` (in ``make ci``) and ``make mutant-proofs``.
+     - The bench passes on the RTL at FFT_PAR 4 and 8 and fails on the mutated copy in both simulators.
+   * - M2
+     - Sign-off's mutant 10 inverts bit 1 of ``low_base_imag`` in the interpolator's low sum. The low state's
+       base starts each segment at a value whose bits 10 to 0 are zero and steps by differences scaled by 2^11,
+       so the inversion adds 2, which never carries into bit 16, the lowest bit that the phasor keeps.
+     - None (an equivalent mutant)
+     - None needed. The equivalence checker gave no answer on the block and on ``pnc_front``, so a property
+       proof (abc pdr) stands in: from any start and a reset, with free inputs and free macro read data, the
+       kept bits 31 to 16 of every lane's sum equal the unmutated sum's whenever the phasor registers load.
+       Those bits feed only those registers, so the block's state and ports are the same in every cycle.
+     - ``make mutant-proofs`` (``checks/interp_store_proof.sv``), at FFT_PAR 4 and 8.
+     - Proved in 7 s. The same proof fails on a copy that inverts bit 16 (counterexample at step 74).
+   * - M3
+     - Sign-off's mutant 11 resets ``leg_read_done`` in ``pnc_twiddle`` to 1, so the twiddle store captures its
+       read data again in the first cycle after a reset. After a one-cycle reset on an engine read,
+       ``leg_words`` then takes the words of a read that the reset cancelled.
+     - Minor
+     - No RTL change. The twiddle bench requires ``leg_words`` to change only at a reset edge or after an engine
+       read, over 3,000 cycles of checked reads with resets of 1 to 6 cycles. A one-cycle reset comes only in
+       test mode, where the core reset follows its pin.
+     - ``make unit-twiddle`` (in ``make ci``) and ``make mutant-proofs``.
+     - The bench passes on the RTL and fails on the mutated copy in both simulators.
