@@ -6,7 +6,8 @@ alone: ordinary operation, limits, errors, mode changes, resets and the budgets.
 round and S1 to S5 from the second. T1 to T9 come from a review of the changes made after the first build, which
 worked from the requirements and the specification only. The plan, the specification or the integration notes
 carry each fix below. C1 to C8 come from a reading of the block after its first whole sign-off, and were closed
-before the closure run. Each serious finding has a test or a run that covers it. Bench runs are named by their
+before the closure run. M1 to M3 answer the three mutants that survive sign-off's mutant check, with unit benches
+or a proof, for release 1.1. Each serious finding has a test or a run that covers it. Bench runs are named by their
 ``+test=`` argument. All twelve pass in Verilator, through sign-off's bench check, and in the four-state simulator
 (``make sim-bench``). Sign-off's coverage check passes its 90% bars on lines and branches, and its mutant check
 passes with 27 of 30 mutants caught (20 of 20 in the control logic). The four-state reset-only simulation, the scan
@@ -348,6 +349,8 @@ says what has run and what has not.
        remaining classes follow from the margins and the port budgets and were left as they are.
      - ``make hold-buffers`` on the closure layout.
      - 6,035 hold buffers, against 6,556, and none on a link between clock trees (run record, Closure run).
+       Release 1.1 repairs hold once on sign-off's extraction and stitches scan by leaf: 684 (run record,
+       Release 1.1).
    * - C7
      - Four statements no longer held: this table said that no bench run reaches the stale-estimate discard,
        the README's DRC row did not say that the deck ran on a fifth of the die's windows, the README's figures

@@ -84,14 +84,17 @@ edge at the ``clk`` pin:
 =============================================================== ================== ================
 Figure                                                          Measured           Limit
 =============================================================== ================== ================
-``clk`` at the flops, mean                                      225.2 ps
-``clk`` at the flops and macros, latest                         262.3 ps           350 ps
-``lite_clk`` at its registers through the divider, latest       281.0 ps           420 ps
-Skew over the ``clk`` and ``lite_clk`` registers together       48.6 ps            80 ps
-Worst slew on the clock network                                 53.9 ps            60 ps at TT (sign-off)
-``fe_clk`` at its flops, mean and latest                        149.0, 165.5 ps
-``fe_clk`` skew                                                 6.0 ps             80 ps
+``clk`` at the flops, mean                                      258.2 ps
+``clk`` at the flops and macros, latest                         294.3 ps           350 ps
+``lite_clk`` at its registers through the divider, latest       298.4 ps           420 ps
+Skew over the ``clk`` and ``lite_clk`` registers together       42.3 ps            80 ps
+Worst slew on the clock network                                 57.4 ps            60 ps at TT (sign-off)
+``fe_clk`` at its flops, mean and latest                        147.5, 162.8 ps
+``fe_clk`` skew                                                 3.4 ps             80 ps
 =============================================================== ================== ================
+
+The tree's root buffer (BUFx16f) stands beside the ``clk`` pin, so the modem's tree drives one buffer input over
+a few um of wire. From there a trunk runs about 85 um north to the middle of the die before the tree branches.
 
 Each instance divides ``clk`` by two for its AXI4-Lite side. The divider sits beside the ``clk`` pin and is clocked
 at the root of the tree, ahead of the balanced part, and the ``lite_clk`` tree is balanced to the ``clk`` flops.
@@ -269,7 +272,8 @@ seven-layer set-up script and the run record. ``make check-views`` holds them to
    * - SPEF
      - ``labasa_pnc_slow.spef``, ``_fast.spef``
      - Flat timing, the slow file at SS and TT and the fast one at FF
-     - The kit's one set of extraction rules, so the two files hold the same extraction
+     - The kit's one set of extraction rules, run by the extractor that sign-off also runs, so the two files hold
+       the same extraction
    * - SDC
      - ``func.sdc``, ``shift.sdc``, ``common.sdc``
      - Flat timing in the functional and shift modes
@@ -279,9 +283,10 @@ The SRAMs have typical-only timing views, so a figure on a path that starts or e
 No port arc of the models does (the run record Timing model check). The kit has one set of extraction rules, so
 the FF model rests on the same extraction as the SS one.
 
-``make check-timing-model`` holds the SS and FF models to flat timing of the final netlist with its SPEF and
-``func.sdc``, and the run record Timing model check gives its results. The TT model, scan shift and the arcs on
-the clock pins are not compared. The arcs count from the edge at the block's ``clk`` or ``fe_clk`` pin and hold the
+``make check-timing-model`` holds the SS, TT and FF models to flat timing of the final netlist with its SPEF and
+``func.sdc``, and the run record Timing model check gives its results. The TT model is held to flat timing at TT on
+the slow extraction that it was written on, so the check shows that it reproduces the netlist on those parasitics,
+not that they are right at TT. Scan shift and the arcs on the clock pins are not compared. The arcs count from the edge at the block's ``clk`` or ``fe_clk`` pin and hold the
 block's own tree, as a top with propagated clocks reads them. With ideal clocks the timer moves each arc by the
 model's clock tree path (32 ps early and 287 ps late at SS, same record), and that reading was not compared. The
 models carry none of ``func.sdc``'s timing exceptions, and they differ from flat timing as follows:

@@ -508,13 +508,22 @@ typical corner).
 DFT
 ---
 
-The block has full scan with 16 chains of near-equal length, stitched by location after the first global
-placement. Each clock's flops (clk, lite_clk, fe_clk) stay together, so that a link joins two flops of one clock
-tree branch wherever it can, and only a few links per die cross between trees. The divider register, clocked at
-the root ahead of every leaf, ends its chain, so the link into it gains hold margin. ASAP7's scan flops (SDFH) have only a QN output, so each stage inverts, and the scan-shift simulation
-predicts each chain's output from its length. Reset synchronizer flops use the asynchronous-reset cell and stay
-out of the chains, and no chain ends on a synchronizer's first stage. In test mode the lite and fe registers run on
-clk, and each reset synchronizer passes its pin through one AO22 cell.
+The block has full scan with 16 chains of 639 or 640 flops. They are stitched twice. The first stitch, by location
+after the first global placement, lets placement see the scan nets. Once the clock tree is built the chains are
+stitched again by clock-tree leaf, since a scan link is QN straight into SI and only one clock-to-output stands
+against the skew between its two flops. Consecutive flops then share a leaf driver, a leaf's neighbours in the chain
+hang off the same parent, and each chain takes whole leaves in ascending x, running up the west half of its strip
+and down the east half. On the release 1.0 layout 4,939 of the 10,219 links joined flops on different leaves; the
+second stitch leaves about 580.
+
+Both stitches keep each clock's flops (clk, lite_clk, fe_clk) together, and every chain starts and ends on clk
+flops, since the scan ports are timed on clk. The lite and fe flops go into the clk order in pieces of at most 300
+flops, a chain length apart. The divider register stays out of scan: in test mode the lite registers take clk
+through their mux, so its state reaches no capture. ASAP7's scan flops (SDFH) have only a QN output, so each stage
+inverts, and the scan-shift simulation predicts each chain's output from its length. Reset synchronizer flops use
+the asynchronous-reset cell and stay out of the chains, a synchronizer's first stage goes right ahead of the stage
+it feeds, and no chain ends on one. In test mode the lite and fe registers run on clk, and each reset synchronizer
+passes its pin through one AO22 cell.
 
 Modes
 -----
@@ -568,11 +577,39 @@ script of its own:
 #. Floorplan: die from the formula above, macros placed by query, halos, channel blockages, taps, pins by edge.
 #. Power grid as above, with the bump lattice and the supply pins on M7.
 #. Scan flop swap, global placement, scan stitching by location into 16 chains.
-#. Repair, clock tree, port constraints read again on the built tree, repair.
-#. Global route, detailed route, fill, ECO, final views.
+#. Repair, clock tree, port constraints read again on the built tree, scan stitched again by leaf, repair of slew,
+   load and setup.
+#. Global route and repair of slew and load, detailed route, extraction, hold repair, detailed route of the changed
+   nets, fill, ECO, final views.
 
 Sign-off runs the installed command on the configuration in ``signoff/`` in the func and shift modes. Our own
 scripts cover the scan shift simulation through each chain, a four-state simulation in which no control output is
 unknown after reset, insertion delay and skew, the Vt mix, the floorplan targets and that no GDS shape lies above
 M7. CI runs the design and bench checks, the flow through global placement, the equivalence of that netlist with
 the RTL, the early sign-off run and the floorplan check. The run record keeps each deciding run and its figures.
+
+Closure
+-------
+
+Hold is padded once, after detailed routing, on the extraction that sign-off also runs, and the changed nets are
+then routed again. The earlier stages repair slew, load and setup only. The repair pads only the endpoints under
+its margin, which is set from a measurement. ``make hold-correlation`` joins the flow's worst hold slack at every
+endpoint with sign-off's own table for the same mode and corner. Near the worst slack (within 30 ps) the repair's
+view of an endpoint, taken as the repair leaves it with the new wires still estimated, was at most 5.2 ps above
+sign-off's on the trial layout of run record Hold slack of the flow against sign-off:
+
+========= ========= ========= ========= ==========
+Scene     Endpoints Median    99%       Highest
+========= ========= ========= ========= ==========
+func SS   9,010     +0.2 ps   +1.6 ps   +3.8 ps
+func FF   16,271    +0.1 ps   +1.7 ps   +4.4 ps
+shift SS  8,595     +0.2 ps   +1.6 ps   +5.2 ps
+shift FF  16,347    +0.1 ps   +1.6 ps   +4.4 ps
+========= ========= ========= ========= ==========
+
+The margin is the highest difference and a guard of 2 ps for another layout, 7.2 ps. On the release 1.1 layout
+the highest difference was 4.8 ps. Sign-off's hold slack then
+includes the specified 8 ps of uncertainty on top. Before the flow used sign-off's extraction the highest
+difference was 10.4 ps, at an SRAM data pin, because the layout tool's own extractor gave 12% more capacitance.
+Endpoints where the flow sees less slack than sign-off (down to 27 ps, at output ports and a few AXI4-Lite paths,
+whose port budgets count from another reference register) cost buffers but no sign-off slack.

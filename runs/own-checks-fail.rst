@@ -174,3 +174,38 @@ Two checks came later and were each seen to fail once. ``make check-pin-table`` 
 ``make check-timing-model`` failed on a copy of the FF model with the ``s_axis_tvalid`` hold arc lowered by 10 ps
 and on a copy of the SS model without the ``est_valid`` setup arc (run record, Timing model check). The hold-buffer
 report is not a pass or fail, but it fails without a database and on one without hold buffers.
+
+Checks added for release 1.1
+----------------------------
+
+Each of these was seen to fail on a bad input, on layouts of the hold trials:
+
+=============================== ================================================================ ====== ==========
+Check                           Bad input                                                        Exit   Good input
+=============================== ================================================================ ====== ==========
+check-timing-model, TT          the TT model's ``est_valid`` setup arc lowered by 10 ps          2      pass
+hold-correlation, comparison    a flow table with ``12,5`` for a slack                           1      pass
+hold-correlation, comparison    a sign-off folder that does not exist                            1      pass
+hold-correlation, comparison    flow names with escaped brackets, so that nothing joins          1      pass
+hold-correlation, comparison    5% of the flow's endpoints left out                              1      pass
+hold-correlation, comparison    a sign-off table cut short before its closing row                1      pass
+hold-correlation, timing        a fast SPEF without every tenth net                              1      pass
+hold-buffers, port sections     port budgets set before the tree, so no reference register       1      pass
+scan-leaves                     the first scan flop's SI left open                               1      pass
+mutant-proofs                   bit 16 inverted for bit 1 in the interpolator's low sum          2      pass
+mutant-proofs                   a twiddle change that the store bench cannot see                 2      pass
+mutant-proofs                   a search text that occurs 10 times in its file                   2      pass
+=============================== ================================================================ ====== ==========
+
+The TT model check printed its failing line and the totals, and the other corners still passed:
+
+.. code-block:: text
+
+   est_valid          input  clk          1  setup 110.49/100.49          hold 102.90/102.90               -10.00  FAIL
+   delay arcs derated by 0.05, tolerance 3 ps, interpolation estimate up to 0.07 ps, 1742 bit figures compared, 1740 within tolerance, 2 not
+
+The three bad mutations ran together (``make mutant-proofs MUTANT_LIST=checks/mutants_bad.toml``, 364 s) and
+ended with ``MUTANTS FAIL: interp_base_bit_16, twiddle_change_for_store_bench, store_pattern_twice``: the proof
+found a counterexample, the bench passed so the mutant survived, and the copy was refused.
+``check-floorplan-final`` is ``checks/check_floorplan.tcl`` on the final DEF, whose failing run is in the table
+above. The scan-leaves and hold-buffer scripts are reports, and fail only where they can't read the layout.

@@ -20,6 +20,16 @@ Closure run, clean rebuild  01c9ca9   sign-off     +61.3   0       +11.6  36 edg
 Second closure run          2979beb   sign-off     +61.3   0       +11.6  36 edges   0     9,547        closure-2.rst
 Release 1.0, release bars   2979beb   sign-off     +61.3   0       +11.6  36 edges   0     9,547        release-1.0.rst
 DRC, seeds 1 to 4           2979beb   sign-off     -       -       -      -          0     -            release-1.0.rst
+Hold trial 1                095efc7 + timing only  +56.9   0       +10.7  19 edges   0     9,214        hold-1.rst
+Hold trial 2                095efc7 + route        +43.7 f 0       +12.1f 19 edges   0     9,209        hold-1.rst
+Hold trial 3                095efc7 + timing only  +45.3   0       +10.1  64 edges   0     9,172        hold-2.rst
+Hold trial 4                095efc7 + route        +41.0 f 0       +10.1f 64 edges   0     9,186        hold-3.rst
+Hold trial 5, no BUFx8      095efc7 + route        +36.2 f 0       +10.0f 31 edges   0     9,176        hold-4.rst
+Hold trial 6                095efc7 + timing only  +45.3   0       +4.6   64 edges   0     9,099        hold-3.rst
+Release 1.1, clean rebuild  c23f5b1   sign-off     +45.3   0       +4.6   64 edges   0     9,099        release-1.1.rst
 =========================== ========= ============ ======= ======= ====== ========== ===== ============ ==========================
 
-\* synthesis's own layout estimate of the miss, worst clock. Area is standard cells without the macros.
+\* synthesis's own layout estimate of the miss, worst clock. Area is standard cells without the macros. The
+hold trials ran on uncommitted changes to 095efc7 (``+``), whose flow commit c23f5b1 holds, that of trial 5 aside; "timing only" is
+sign-off's slack, clocks and electrical groups on the trial's layout, and ``f`` marks the flow's own timing where
+sign-off did not run.

@@ -1,16 +1,16 @@
 name,figure,value
 labasa_pnc,bench_latency_cycles,3734
 labasa_pnc,bench_symbol_cycles,4578
-labasa_pnc,cell_area_um2,9547.41
+labasa_pnc,cell_area_um2,9098.85
 labasa_pnc,core_area_um2,47588.8
 labasa_pnc,die_area_um2,49532.7
-labasa_pnc,excepted_endpoints,168
+labasa_pnc,excepted_endpoints,172
 labasa_pnc,exceptions,11
-labasa_pnc,hold_slack_ns,0.011601
+labasa_pnc,hold_slack_ns,0.004575
 labasa_pnc,max_delays_ns,6.795
 labasa_pnc,period_ns,0.909
-labasa_pnc,power_mw,136.844
-labasa_pnc,setup_slack_ns,0.061254
+labasa_pnc,power_mw,136.308
+labasa_pnc,setup_slack_ns,0.04529
 labasa_pnc,synth_cells,52885
 labasa_pnc,timed_endpoints,54757
-labasa_pnc,wire_length_um,507357
+labasa_pnc,wire_length_um,500359

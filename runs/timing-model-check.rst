@@ -120,7 +120,7 @@ exceptions are not carried either. ``rst_n`` and ``fe_rst_n`` get a recovery arc
 or removal arc, in place of their two-period bounds without clock latency, and late and early arcs to the handshake
 outputs.
 
-Not checked: the TT model, scan shift, and the arcs on the clock pins (minimum period, pulse width and clock tree
+Not checked here: the TT model (see Release 1.1 below), scan shift, and the arcs on the clock pins (minimum period, pulse width and clock tree
 paths). A top with ideal clocks reads the models differently, since sta then moves each check and delay arc by the
 model's clock tree path (32 ps early and 287 ps late at SS), and that reading was not compared. Both sides of the
 check come from the router's timer, so a fault that its delay calculation shares between the flat run and the
@@ -135,3 +135,27 @@ pessimistic (``s_axil_awaddr[1]`` setup), at FF at most 0.01 ps optimistic and 0
 (``m_axis_tvalid`` late). The chains now start and end on ``clk`` flops, so every scan port's arc is on ``clk``;
 on the layout between, one ``scan_out`` launched on ``fe_clk`` had failed the check by 158 ps, because the models
 drop the exceptions between ``fe_clk`` and ``clk`` that bound that path in flat timing.
+
+Release 1.1
+-----------
+
+The check now covers the TT model too. The kit has one set of extraction rules, so the TT model is written on the
+slow extraction, and flat timing at TT reads the same file with the TT cell libraries. The comparison shows that
+the model reproduces flat timing of the final netlist on those parasitics. It cannot show that they are right at
+TT, since there is no TT extraction to hold them to, and any error from slow wires at TT appears alike in the
+model and in flat timing. The same holds for the FF model, whose file is the same extraction under another name.
+
+On the release 1.1 build (``make signoff`` from a clean checkout of commit c23f5b1) every model passed:
+
+.. code-block:: text
+
+   SS  model at most 0.02 ps optimistic (output m_axis_tlast max fall clk) and 0.85 ps pessimistic (output m_axis_tvalid max rise clk)
+       1742 bit figures compared, 1742 within tolerance, 0 not
+   TT  model at most 0.01 ps optimistic (output m_axis_tlast max rise clk) and 0.52 ps pessimistic (input s_axil_awaddr[1] setup rise clk)
+       1742 bit figures compared, 1742 within tolerance, 0 not
+   FF  model at most 0.01 ps optimistic (input est_data[10] setup rise clk) and 0.50 ps pessimistic (output est_ready max rise clk)
+       1742 bit figures compared, 1742 within tolerance, 0 not
+
+A copy of the TT model with the ``est_valid`` setup arc lowered by 10 ps failed, while SS and FF still passed
+(run record, The project's own checks on bad inputs). Compared with the SS flat figures instead, the TT model had
+only 160 of 1,742 figures within 3 ps, so a mix-up of corners would show.
