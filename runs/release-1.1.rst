@@ -29,8 +29,8 @@ sign-off then gave:
    SIGNOFF PASS labasa_pnc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    EXIT 0 WALL 1597 s
 
-The run took 26 minutes 37 seconds on 8 threads of this 15-core machine, with the timing group of a trial
-layout's sign-off running beside it for its first minutes. ``runs/signoff.csv`` holds its figures.
+The run took 26 minutes 37 seconds on 8 threads of this 15-core machine, with other runs beside it for part of
+that time: the timing groups of the sixth trial's sign-off, then a six-thread layout run of another trial. ``runs/signoff.csv`` holds its figures.
 
 Worst paths: setup +45.3 ps at SS inside the derotator's multiplier (``g_lane[1].u_multiply.g_part[1]``,
 ``sum[9]`` to ``result[32]``). Hold +4.6 ps at SS on the lite reset synchronizer's first stage, from the early
