@@ -19,7 +19,7 @@ $(ECO_RESULTS)/settings.txt: eco-settings
 
 # An ECO that leaves an endpoint under its margin or a rule violation fails,
 # and its database is removed so that make runs it again
-$(ECO_RESULTS)/eco.odb: flow/eco.tcl $(PNR_CORNERS) $(PNR_COMMON) $(PNR_CONSTRAINTS) $(ECO_RESULTS)/settings.txt \
+$(ECO_RESULTS)/eco.odb: flow/eco.tcl flow/extract.tcl $(PNR_CORNERS) $(PNR_COMMON) $(PNR_CONSTRAINTS) $(ECO_RESULTS)/settings.txt \
   $(PNR_RESULTS)/final.odb
 	$(PNR_RUN) -log $(ECO_RESULTS)/eco.log flow/eco.tcl || { rm -f $@; exit 1; }
 	cat $(ECO_RESULTS)/eco.rpt

@@ -15,6 +15,8 @@ set scenes {slow fast shift_slow shift_fast}
 foreach scene $scenes {
   read_spef -corner $scene $result_dir/${design}_[regsub {^shift_} $scene {}].spef
 }
+source $sdc_file
+add_shift_mode
 
 # Endpoints with slack under the margin, as scene -> pin -> slack in ps
 proc missing_endpoints {side margin} {
@@ -211,15 +213,16 @@ while {$misses > 0 && $round < $eco_rounds} {
   global_connect
   check_placement -verbose
 
-  # One extraction serves both corners, as in the final stage
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  foreach corner {slow fast} {
-    write_spef $eco_dir/eco_$corner.spef
-  }
+  # One extraction serves both corners, run as sign-off runs it, as in the final stage
+  write_def $eco_dir/eco_round.def
+  set ::env(EXTRACT_DEF) $eco_dir/eco_round.def
+  set ::env(EXTRACT_SPEF) [list $eco_dir/eco_slow.spef $eco_dir/eco_fast.spef]
+  exec {*}$::env(PNR_EXTRACTOR) flow/extract.tcl > $eco_dir/eco_extract.log 2>@1
   foreach scene $scenes {
     read_spef -corner $scene $eco_dir/eco_[regsub {^shift_} $scene {}].spef
   }
+  source $sdc_file
+  add_shift_mode
   report_corners "after ECO round $round"
 
   set setup_missing [missing_endpoints max $eco_setup_margin]

@@ -26,3 +26,21 @@ an endpoint still misses after the rounds or the router leaves a violation; with
 
 Not done: no sign-off run on an ECO output, and ``make signoff`` does not use the stage, since the layout had
 nothing to fix.
+
+Release 1.1
+-----------
+
+The ECO stage now extracts each round's layout as the route and final stages do, with the extractor that
+sign-off runs, and places the port budgets again on the extracted tree. It was tried on the release 1.1 layout
+(the build of c23f5b1) with a hold margin of 9 ps, above the 7.2 ps that the flow keeps, so that it had work:
+
+.. code-block:: text
+
+   make eco ECO_HOLD_MARGIN=9 ECO_HOLD_OPTIONS=-hold_missed_only
+
+   Round  Misses   Added Resized   Moved Removed Rerouted Violations    Left
+       1      56      50       2       0       0      104          0       0
+   fast: hold 7.4 ps before, 9.1 ps after; setup unchanged
+   Rule check of the written layout: 0 violations
+
+It took 55 seconds on 8 threads. No sign-off ran on its output, since the release needed no ECO.
