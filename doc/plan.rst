@@ -476,8 +476,8 @@ Clock tree
 
 clk enters on the south edge west of the twiddle legs. One tree reaches all flops and the 14 macro clock pins,
 with insertion of at most 350 ps on clk and 420 ps through the divider, and skew of at most 80 ps, at the slow
-corner. The tree runs on M5 with strong buffers, and its trunk goes north-east into the spine, where most sinks
-are. The macro clock pins hang on the register tree at their channel mouths, so that the macros are clocked with
+corner. The tree runs on M5 with strong buffers. Its root buffer stands beside the pin, and its trunk goes north into
+the spine, where most sinks are. The macro clock pins hang on the register tree at their channel mouths, so that the macros are clocked with
 their neighbouring flops. We expect a mean arrival of about 300 ps (estimate). fe_clk has its own small tree from
 its pin at the south-west. Clock gates (``pnc_clock_gate``, an ICGx1 cell with its test enable on ``scan_en``)
 stop the trajectory, derotator, butterfly and output registers when idle.
@@ -499,8 +499,8 @@ Limit                                  420 ps                 420 ps
 ====================================== ====================== ======================
 
 The project's clock check measures insertion and skew in func at the slow corner, and clock slew at both corners in
-both modes, on the routed layout. There clk reaches its flops at 253.3 ps on average and 290.1 ps at the latest,
-lite_clk its registers at 245.6 and 315.1 ps, and clk and lite_clk together have 48.6 ps of skew. The tree builder
+both modes, on the routed layout. On release 1.1 clk reaches its flops at 258.2 ps on average and 294.3 ps at the
+latest, lite_clk its registers at 235.7 and 298.4 ps, and clk and lite_clk together have 42.3 ps of skew. The tree builder
 also balances the lite and fe registers through their test muxes, so in shift they land at 246 to 254 ps against 243
 to 267 ps for a sample of every tenth other register (slow corner). Sign-off checks the clock pin slew (60 ps at the
 typical corner).
