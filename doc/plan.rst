@@ -501,8 +501,8 @@ Limit                                  420 ps                 420 ps
 The project's clock check measures insertion and skew in func at the slow corner, and clock slew at both corners in
 both modes, on the routed layout. On release 1.1 clk reaches its flops at 258.2 ps on average and 294.3 ps at the
 latest, lite_clk its registers at 235.7 and 298.4 ps, and clk and lite_clk together have 42.3 ps of skew. The tree builder
-also balances the lite and fe registers through their test muxes, so in shift they land at 246 to 254 ps against 243
-to 267 ps for a sample of every tenth other register (slow corner). Sign-off checks the clock pin slew (60 ps at the
+also balances the lite and fe registers through their test muxes, so in shift they landed at 246 to 254 ps against 243
+to 267 ps for a sample of every tenth other register (slow corner, second sign-off's layout). Sign-off checks the clock pin slew (60 ps at the
 typical corner).
 
 DFT
