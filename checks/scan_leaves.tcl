@@ -1,9 +1,7 @@
 # Scan links of a layout by where their two flops sit on the clock tree
-#
-# A report: it fails only where it can't trace a chain. A link is one flop's QN to
-# the next flop's SI, through any buffers. The leaf of a flop is the cell that
-# drives its clock pin, and the parent that leaf's own driver.
 
+# A report: it fails only where it can't trace a chain. The leaf of a flop is
+# the cell that drives its clock pin, and its parent that leaf's own driver.
 source flow/settings.tcl
 set layout [setting SCAN_LEAVES_DB $result_dir/final.odb]
 set report_file [setting SCAN_LEAVES_REPORT [file rootname $layout]_scan_leaves.txt]
