@@ -17,7 +17,9 @@ set parameters {}
 if {[info exists env(FFT_PAR)]} {
   lappend parameters -parameter FFT_PAR=$env(FFT_PAR)
 }
-read_rtl -top labasa_pnc {*}$parameters [lsort [glob rtl/*.sv]]
+# The RTL folder, rtl unless a patched copy is given
+set rtl_dir [expr {[info exists env(SYNTH_RTL_DIR)] ? $env(SYNTH_RTL_DIR) : "rtl"}]
+read_rtl -top labasa_pnc {*}$parameters [lsort [glob $rtl_dir/*.sv]]
 
 # Registers keep their names and values, so each one pairs with the RTL's
 set_design_rules -same_polarity

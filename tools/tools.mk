@@ -40,7 +40,8 @@ slow_cells = $(KIT_LIBERTY)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
 SLOW_LIBERTY := $(call slow_cells,LVT) $(call slow_cells,SLVT) $(MACRO_LIBERTY)
 EQ_LIBERTY := $(call slow_cells,LVT) $(call slow_cells,SLVT) $(call slow_cells,RVT) $(MACRO_LIBERTY)
 
-RTL_FILES ?= $(wildcard rtl/*.sv)
+SYNTH_RTL_DIR ?= rtl
+RTL_FILES ?= $(wildcard $(SYNTH_RTL_DIR)/*.sv)
 
 # Synthesis
 SYNTH_DIR ?= build/synth
@@ -48,7 +49,7 @@ SYNTH_DIR ?= build/synth
 $(SYNTH_DIR)/labasa_pnc.v: tools/synth.tcl $(RTL_FILES) constraints/func.sdc constraints/common.sdc
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
-	$(if $(FFT_PAR),FFT_PAR=$(FFT_PAR)) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) SYNTH_LIBERTY="$(SLOW_LIBERTY)" \
+	$(if $(FFT_PAR),FFT_PAR=$(FFT_PAR)) SYNTH_DIR=$(SYNTH_DIR) SYNTH_RTL_DIR=$(SYNTH_RTL_DIR) THREADS=$(THREADS) SYNTH_LIBERTY="$(SLOW_LIBERTY)" \
 	  $(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
@@ -119,12 +120,12 @@ equiv-placed: build/eq/placed.v
 
 # The top-level bench in the four-state simulator, every run of design.json
 BENCH_DIR ?= build/bench_sim
+BENCH_DESIGN ?= design.json
 
 sim-bench:
 	mkdir -p $(BENCH_DIR)
-	$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $(BENCH_DIR)/files.f
-	printf '%s\n' '-f tb/kit_cells.f' tb/pnc_tb.sv >> $(BENCH_DIR)/files.f
-	$(PYTHON) -c "import json; print('\n'.join(a.replace('+', '', 1).replace(' +', ',') for a in json.load(open('design.json'))['bench']['plusargs']))" > $(BENCH_DIR)/runs.txt
+	$(PYTHON) -c "import json; d = json.load(open('$(BENCH_DESIGN)')); print('\n'.join(d['files'] + ['-f tb/kit_cells.f'] + d['bench']['files']))" > $(BENCH_DIR)/files.f
+	$(PYTHON) -c "import json; print('\n'.join(a.replace('+', '', 1).replace(' +', ',') for a in json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))" > $(BENCH_DIR)/runs.txt
 	status=0; \
 	for run in $$(cat $(BENCH_DIR)/runs.txt); do \
 	  plusargs=$$(echo "+$$run" | sed 's/,/ +/g'); \
