@@ -224,12 +224,14 @@ receiver must not count on consecutive cycles. DONE is set and SYMBOLS counts up
 Registers
 ---------
 
-Addresses are byte addresses on the 12-bit AXI4-Lite address. Unused bits read as 0.
+Addresses are byte addresses on the 12-bit AXI4-Lite address. Unused bits read as 0. Release 1.2 differs from
+release 1.1 in two registers only: it reads a new ID, and a write to DROPS clears both counters (see Clearing
+DROPS). Everything else below holds for both releases.
 
 =========== ============== ======== ============ ==================================================================
 Address     Name           Access   Reset        Contents
 =========== ============== ======== ============ ==================================================================
-0x000       ID             RO       0x504E4301   Block identifier
+0x000       ID             RO       0x504E4302   Block identifier (0x504E4301 in release 1.1)
 0x004       CTRL           RW       0x0          Control
 0x008       STATUS         RO, W1C  0x0          Busy and sticky event flags
 0x00C       IRQ_EN         RW       0x0          Interrupt enables of STATUS[5:1]
@@ -237,7 +239,7 @@ Address     Name           Access   Reset        Contents
 0x014       N_CP           RW       144          Normal cyclic-prefix length
 0x018       N_CP_LONG      RW       272          Long cyclic-prefix length
 0x01C       SYMBOLS        RO       0x0          Symbols sent, counting last beats
-0x020       DROPS          RO       0x0          Dropped symbols and discarded estimates
+0x020       DROPS          RO, WC   0x0          Dropped symbols and discarded estimates (WC in release 1.2 only)
 0x800       TWIDDLE        RW       not reset    Twiddle entries r = 0 to 511 at 0x800 + 4r, up to 0xFFC
 =========== ============== ======== ============ ==================================================================
 
@@ -261,8 +263,8 @@ SCALE      [11:10] S5           RW     Right shift of pass 5, the radix-2 pass (
 N_CP       [8:0]   N_CP         RW     Prefix length in samples before a symbol without ``est_long_cp``
 N_CP_LONG  [8:0]   N_CP_LONG    RW     Prefix length in samples before a symbol with ``est_long_cp``
 SYMBOLS    [31:0]  SYMBOLS      RO     Count of last beats, wraps
-DROPS      [15:0]  SYMBOL_DROPS RO     Symbols dropped for overflow or a missing estimate, stops at 0xFFFF
-DROPS      [31:16] EST_DROPS    RO     Estimates discarded for want of a symbol, stops at 0xFFFF
+DROPS      [15:0]  SYMBOL_DROPS RO, WC Symbols dropped for overflow or a missing estimate, stops at 0xFFFF
+DROPS      [31:16] EST_DROPS    RO, WC Estimates discarded for want of a symbol, stops at 0xFFFF
 TWIDDLE    [31:0]  ENTRY        RW     Twiddle entry r, I in [15:0] and Q in [31:16]
 ========== ======= ============ ====== ============================================================================
 
@@ -270,6 +272,40 @@ The STATUS flags are kept on ``clk`` and read as levels. Writing 1 to a flag cle
 An event of a single ``clk`` cycle sets its flag, which then holds until cleared, so none is lost between the two
 clocks. ``irq`` is high while any flag of STATUS[5:1] is set together with its enable in IRQ_EN, through one
 register on ``lite_clk``.
+
+Clearing DROPS
+~~~~~~~~~~~~~~
+
+In release 1.2 a write to DROPS with all four strobes is answered OKAY and sets both fields to 0, whatever the
+write data (WC, write clears). Software can then count drops over an interval without a reset of ``clk``, which
+would also stop the traffic. In release 1.1 the same write gets SLVERR and has no effect, and the fields clear
+only on ``rst_n``. In both releases a write to DROPS with any other strobes gets SLVERR and has no effect.
+
+The counters are kept on ``clk``, and the clear reaches them the way a STATUS clear reaches the flags. The
+``lite_clk`` edge that accepts the write (``s_axil_awready``, ``s_axil_awvalid`` and ``s_axil_wvalid`` high)
+starts it, and the counters clear at the next ``clk`` edge. The ``clk`` cycle that ends at that edge is the
+clear's cycle. As an example, with DROPS at 0x0003_0005 and a symbol dropped in the clear's cycle, DROPS then
+reads 0x0000_0001.
+
+* A drop in the clear's cycle is counted after the clear, so its field reads 1. A drop in an earlier cycle is
+  cleared, and one in a later cycle counts up from there.
+* A field at 0xFFFF clears like any other value and counts again from 0.
+* Each accepted write clears once. Since one write is in flight at a time, two clears are at least two
+  ``lite_clk`` cycles apart, and each acts on its own.
+* A read returns the counts as they stand in the ``clk`` cycle that ends at the ``lite_clk`` edge accepting it.
+  A read accepted at the same edge as the clearing write returns the counts before the clear, as for any register
+  written and read in one cycle. A read accepted at a later edge returns the counts since the clear. A read
+  accepted before the write returns the earlier counts, even if its response is still waiting when the clear
+  takes effect.
+* A drop counts in the ``clk`` cycle in which the block decides it: an overflow when sample 0 reaches the
+  store, a few cycles after it is taken at ``s_axis``, and a discard when the pairing compares the head records
+  (see Symbol numbers and pairing), which can be much later than the estimate's arrival. Seen from the ports,
+  the order of a clear and a drop decided near it is therefore free, and such a drop may or may not be in the
+  count that follows the clear.
+* During ``rst_n`` and until the ``lite_clk`` side has seen the ``clk`` side leave reset, the readies are low,
+  so a write to DROPS waits. Once accepted it clears as above the counts made since the release. A write
+  accepted in the first cycle that the readies allow behaves in the same way.
+* ``fe_rst_n`` does not touch the counters or the clear, which acts as it does without the reset.
 
 Twiddle window
 ~~~~~~~~~~~~~~
@@ -298,7 +334,9 @@ and until the ``lite_clk`` side has seen the ``clk`` side leave reset.
 Request                                                     Response   Effect
 =========================================================== ========== ==========================================
 Write to CTRL, STATUS, IRQ_EN, SCALE, N_CP, N_CP_LONG       OKAY       Written (STATUS as W1C)
-Write to ID, SYMBOLS or DROPS                               SLVERR     None
+Write to ID or SYMBOLS                                      SLVERR     None
+Write to DROPS, release 1.1                                 SLVERR     None
+Write to DROPS, release 1.2                                 OKAY       Both fields cleared (see Clearing DROPS)
 Write of a twiddle entry                                    OKAY or    See Twiddle window
                                                             SLVERR
 Any write with ``s_axil_wstrb`` other than 4'hF             SLVERR     None
@@ -404,7 +442,11 @@ Where requests meet
    * - ``m_axis_tready`` low
      - The beat is held. The next transform waits for the last beat, and arriving symbols wait or overflow.
    * - DROPS field at 0xFFFF
-     - It stays at 0xFFFF until reset.
+     - It stays at 0xFFFF until reset or, in release 1.2, a clear.
+   * - A DROPS clear and a drop in the same ``clk`` cycle (release 1.2)
+     - The drop is counted after the clear, and its field reads 1.
+   * - A read of DROPS and a DROPS clear (release 1.2)
+     - The read returns the counts at the edge that accepts it, as in Clearing DROPS.
    * - A reset during any transfer
      - As in Resets. The transfer is lost and nothing is accepted until release.
 
