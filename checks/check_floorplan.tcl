@@ -345,6 +345,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   set net [$port_in getNet]
   set length 0
+  set first ""
   set last ""
   while 1 {
     set found [next_in_chain $net $port_out]
@@ -356,6 +357,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       break
     }
     set last $found
+    if {$first eq ""} {
+      set first $found
+    }
     if {[dict exists $visited $last]} {
       lappend chain_faults "chain $chain meets [$last getName] twice"
       break
@@ -371,11 +375,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {$last ne "" && $last in $first_stages} {
     lappend chain_faults "chain $chain ends on the synchronizer stage [$last getName]"
   }
+  # Each chain starts and ends on clk, so that shift leaves and enters the
+  # chain on the clock of its ports
+  foreach end [list $first $last] {
+    if {$end ne "" && [clock_domain [clock_sources $end]] ne "clk"} {
+      lappend chain_faults "chain $chain starts or ends on [$end getName], which is not on clk"
+    }
+  }
   lappend lengths $length
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
-set spread_ok [expr {$longest - $shortest <= 2 || $longest - $shortest <= 0.02 * $longest}]
+set spread_ok [expr {$longest - $shortest <= 1}]
 set unchained [expr {[llength $scan_flops] - [dict size $visited]}]
 result "scan chains" [expr {[llength $chain_faults] == 0 && $spread_ok && $unchained == 0 && $shortest > 0}] \
   [expr {[llength $chain_faults] ? [lindex $chain_faults 0] : \
