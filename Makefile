@@ -15,6 +15,7 @@ include flow/flow.mk
 include flow/route.mk
 include flow/views.mk
 include flow/eco.mk
+include eco/eco.mk
 include checks/checks.mk
 include checks/hold_correlation.mk
 include checks/mutants.mk
@@ -23,7 +24,7 @@ include signoff/signoff.mk
 include tests/unit/control/control.mk
 include tests/unit/fft/fft.mk
 
-.PHONY: ci signoff cases check-cases check-model unit unit-front bench early clean
+.PHONY: ci signoff signoff-release-1.1 signoff-release-1.2 cases check-cases check-model unit unit-front bench early clean
 
 # Model and vectors
 cases:
@@ -50,14 +51,21 @@ bench:
 early: $(PNR_RESULTS)/placed.def
 	$(SIGNOFF) run $(CONFIG) --early $(PNR_RESULTS)/placed.def -j $(THREADS) --out build/signoff/early
 
-# What every landing must pass
-ci: check-model unit-fft unit-store-reset unit-twiddle test-seven-layer bench sim-bench place check-floorplan equiv-placed early
+# What every landing must pass; release 1.2's patch is applied first
+ci: eco-sources check-model unit-fft unit-store-reset unit-twiddle test-seven-layer bench eco-bench sim-bench eco-sim-bench \
+  eco-unit-control place check-floorplan equiv-placed early
 
-# The block from a clean checkout to GDS, the whole sign-off and the project's own checks
+# Both releases from a clean checkout to GDS, the whole sign-off and the project's own checks:
+# release 1.1 as built by the flow, then release 1.2 as the ECO on its routed database.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, SIGNOFF_FLAGS=--release runs the release bars
 SIGNOFF_FLAGS ?=
-signoff: gds own-checks check-power-sources check-pin-table views check-views check-timing-model
+signoff: signoff-release-1.1 signoff-release-1.2
+
+signoff-release-1.1: gds own-checks check-power-sources check-pin-table views check-views check-timing-model
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/labasa_pnc
+
+signoff-release-1.2: eco-gds check-eco-frozen eco-checks
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/labasa_pnc_eco
 
 clean:
 	rm -rf build/*
