@@ -294,14 +294,17 @@ reads 0x0000_0001.
   ``lite_clk`` cycles apart, and each acts on its own.
 * A read returns the counts as they stand in the ``clk`` cycle that ends at the ``lite_clk`` edge accepting it.
   A read accepted at the same edge as the clearing write returns the counts before the clear, as for any register
-  written and read in one cycle. A read accepted at a later edge returns the counts since the clear. A read
-  accepted before the write returns the earlier counts, even if its response is still waiting when the clear
-  takes effect.
+  written and read in one cycle. A drop counted at that edge itself is in neither that read nor the count after
+  the clear, so software that sums its reads of DROPS can miss one drop a field at each such clear. A read
+  accepted at a later edge returns the counts since the clear. A read accepted before the write returns the
+  earlier counts, even if its response is still waiting when the clear takes effect.
 * A drop counts in the ``clk`` cycle in which the block decides it: an overflow when sample 0 reaches the
   store, a few cycles after it is taken at ``s_axis``, and a discard when the pairing compares the head records
-  (see Symbol numbers and pairing), which can be much later than the estimate's arrival. Seen from the ports,
-  the order of a clear and a drop decided near it is therefore free, and such a drop may or may not be in the
-  count that follows the clear.
+  (see Symbol numbers and pairing), which can be much later than the estimate's arrival. A discard sets EST_ERR
+  and counts in DROPS in the same ``clk`` cycle, so a DROPS clear and a W1C clear of EST_ERR written at the same
+  offset from a discard either both keep it or both lose it. Seen from the ports, the order of a clear and a
+  drop decided near it is therefore free, and such a drop may or may not be in the count that follows the
+  clear.
 * During ``rst_n`` and until the ``lite_clk`` side has seen the ``clk`` side leave reset, the readies are low,
   so a write to DROPS waits. Once accepted it clears as above the counts made since the release. A write
   accepted in the first cycle that the readies allow behaves in the same way.
