@@ -18,6 +18,8 @@ parser.add_argument("--si-flop", default="u_fft.u_bin_out.beat_count[1]$_SDFFE_P
 parser.add_argument("--se-flop", default="u_fft.u_bin_out.beat_count[0]$_SDFFE_PP0P_")
 parser.add_argument("--missing-view", default="labasa_pnc_fast.spef")
 parser.add_argument("--bump-shift", type=float, default=5.0, help="um to the east")
+parser.add_argument("--chain-end-flop", default="u_regs.scale_register[0]$_SDFFE_PP0P_",
+                    help="a lite_clk flop that is moved to the end of chain 0")
 args = parser.parse_args()
 
 
@@ -52,6 +54,39 @@ if not line or line.group(1) != "N":
 text = replace_once(text, line.group(0), line.group(0).replace(") N +", ") FS +"), "placed.def")
 open(os.path.join(pnr_out, "placed.def"), "w").write(text)
 print(f"pnr/placed.def: {args.turned_macro} turned from N to FS")
+
+# Final layout: a lite_clk flop taken out of its chain and put at the end of
+# chain 0, so that the chain ends off clk and the chains differ by more
+text = open(os.path.join(args.pnr, "labasa_pnc.def")).read()
+nets_start = text.index("\nNETS ")
+def_name = args.chain_end_flop.replace("[", "\\[").replace("]", "\\]")
+
+
+def net_with(pin):
+    found = [match.group(1) for match in re.finditer(r"^    - \S+ (\( [^+]*?\) )\+", text[nets_start:], re.M | re.S)
+             if pin in match.group(1)]
+    if len(found) != 1:
+        fail(f"{len(found)} nets join {pin}")
+    return found[0]
+
+
+flop_in = net_with(f"( {def_name} SI )")
+flop_out = net_with(f"( {def_name} QN )")
+onward = re.findall(r"\( \S+ SI \)", flop_out)
+if len(onward) != 1:
+    fail(f"{args.chain_end_flop} has {len(onward)} scan loads")
+port_net = net_with("( PIN scan_out[0] )")
+port_driver = re.search(r"\( (\S+) Y \)", port_net).group(1)
+last_out = net_with(f"( {port_driver} A )")
+edits = [
+    (flop_in, flop_in.replace(f"( {def_name} SI ) ", "") + onward[0] + " "),
+    (flop_out, flop_out.replace(onward[0] + " ", "") + f"( {port_driver} A ) "),
+    (last_out, last_out.replace(f"( {port_driver} A ) ", "") + f"( {def_name} SI ) "),
+]
+for old_text, new_text in edits:
+    text = text[:nets_start] + replace_once(text[nets_start:], old_text, new_text, "labasa_pnc.def")
+open(os.path.join(pnr_out, "labasa_pnc_chain.def"), "w").write(text)
+print(f"pnr/labasa_pnc_chain.def: {args.chain_end_flop} taken out of its chain and put at the end of chain 0")
 
 # Power sources: every bump moved east, on the same grid
 shutil.copy2(os.path.join(args.pnr, "pdn.def"), pnr_out)
