@@ -129,3 +129,10 @@ eco-bench: $(ECO_SRC)/applied
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/eco_bench
 
 .PHONY: eco-checks eco-bench
+
+# Slack of the paths that the ECO touched, for the run record
+eco-paths: checks/eco_paths.tcl $(ECO_PNR)/final.odb
+	ECO_PNR_RESULTS=$(ECO_PNR) ECO_CONES=$(ECO_BUILD)/cones.tcl $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit \
+	  checks/eco_paths.tcl
+
+.PHONY: eco-paths
