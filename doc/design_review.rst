@@ -7,7 +7,10 @@ round and S1 to S5 from the second. T1 to T9 come from a review of the changes m
 worked from the requirements and the specification only. The plan, the specification or the integration notes
 carry each fix below. C1 to C8 come from a reading of the block after its first whole sign-off, and were closed
 before the closure run. M1 to M3 answer the three mutants that survive sign-off's mutant check, with unit benches
-or a proof, for release 1.1. Each serious finding has a test or a run that covers it. Bench runs are named by their
+or a proof, for release 1.1. E1 to E5 come from the plan of the release 1.2 change (DROPS cleared by a write, a new
+ID), made as an ECO on the routed release 1.1 block, and E6 to E17 from a review of that change that worked from
+the requirements, the interface specification and the change alone. The run record Release 1.2 gives the runs
+that the E rows name. Each serious finding has a test or a run that covers it. Bench runs are named by their
 ``+test=`` argument. All twelve pass in Verilator, through sign-off's bench check, and in the four-state simulator
 (``make sim-bench``). Sign-off's coverage check passes its 90% bars on lines and branches, and its mutant check
 passes with 27 of 30 mutants caught (20 of 20 in the control logic). The four-state reset-only simulation, the scan
@@ -400,3 +403,132 @@ says what has run and what has not.
        test mode, where the core reset follows its pin.
      - ``make unit-twiddle`` (in ``make ci``) and ``make mutant-proofs``.
      - The bench passes on the RTL and fails on the mutated copy in both simulators.
+   * - E1
+     - The existing ``make eco`` stage locks only the cells whose master, place and nets are unchanged, and reads
+       release 1.1's final database as it is, so its repair would move or resize start cells and miss the patch.
+     - Major
+     - A stage of its own, ``flow/eco_function.tcl``: every start cell is locked while the new cells are
+       legalized, and its repair marks every start cell and untouched net ``dont_touch``. Sign-off's ``frozen``
+       check keeps placement and the clock tree, and the goals bar moved and resized start cells.
+     - ``make eco-layout``, sign-off ``frozen`` and ``goals`` on release 1.2.
+     - 0 start cells moved or resized, 181 added, 149 removed. ``frozen`` passes.
+   * - E2
+     - DROPS cannot be driven to 0xFFFF in the top bench within a run's time, and the bench already has the twelve
+       runs that sign-off allows.
+     - Minor
+     - The patched control unit bench saturates both fields and clears them. The patched top bench also reaches
+       0xFFFF_FFFF inside its saturation run, with one-sample symbols and stale estimates.
+     - ``make eco-unit-control``, ``+test=saturation`` of the patched bench.
+     - Both pass. A copy of the patched RTL whose field at 0xFFFF does not clear fails both.
+   * - E3
+     - A new flop on a 640-flop chain makes it 641 against 639, and a ``lite_clk`` flop at a chain's end breaks the
+       rule that chains start and end on ``clk``.
+     - Major
+     - Each new flop goes after a flop of its own clock and leaf on a 639-flop chain, never at an end. All
+       ``lite_clk`` flops are on chain 5, which has 640, so one ``clk`` flop of chain 5 first moves to a 639-flop
+       chain beside a flop of its own leaf. The chain check now fails a spread over one flop and a chain end off
+       ``clk``.
+     - ``make eco-layout``, ``make eco-checks`` (scan-shift, check-floorplan-final).
+     - 16 chains of 639 or 640 flops, scan shift passes. The chain check fails a final DEF with a ``lite_clk``
+       flop at the end of chain 0.
+   * - E4
+     - CI that runs only the bench of the ECO's configuration misses a mutant surviving in the clear logic, and on a
+       clean checkout the patched copies do not exist until make applies the patch.
+     - Major
+     - ``make ci`` applies the patches first (``eco-sources``) and runs release 1.2's lock, design, bench,
+       coverage and mutants, the patched top bench in the four-state simulator and the patched control unit
+       bench, beside release 1.1's checks.
+     - ``make ci``.
+     - Passes on a clean clone (run record Release 1.2). Mutant draws 2 to 4 hit the clear logic once each, and
+       each is caught.
+   * - E5
+     - Sign-off's DRC samples about a fifth of the die's windows and draws nearly the same windows for the same top,
+       so patched wires may never be checked.
+     - Minor
+     - ``checks/drc_windows.py`` lists the windows that hold changed wires or new cells, and which of them each
+       ``--seed`` draw checked. Further draws run the DRC check alone, each with its own output folder.
+     - Sign-off ``drc`` with further seeds.
+     - See the run record for the seeds and the windows still unchecked.
+   * - E6
+     - A clear and a drop in one ``clk`` cycle, for each field and both, and drops one cycle before and after.
+     - None
+     - No fault. From 0x0003_0005 the clear leaves 0x0000_0001, 0x0001_0000 or 0x0001_0001.
+     - Patched control unit bench (all 8 patterns of drops in the three cycles), patched ``+test=pairing`` sweep.
+     - Pass. Copies that miss the drop in the clear's cycle or clear a cycle late fail both.
+   * - E7
+     - A clear at 0xFFFF, with and without a drop in the clear's cycle.
+     - None
+     - No fault. The clear takes priority over the saturation.
+     - As E2.
+     - Pass.
+   * - E8
+     - Back-to-back clears, with a drop between them.
+     - None
+     - No fault. Writes are at least three ``lite_clk`` cycles apart, so each toggle reaches ``clk`` on its own.
+     - Patched control unit bench.
+     - Pass.
+   * - E9
+     - A read of DROPS accepted at the clearing write's edge, at the next edge, and one accepted before with its
+       response held over the clear.
+     - Minor
+     - No RTL fault. The specification said "the counts at the edge", which was one cycle ambiguous: a drop
+       counted at the edge of a read-and-clear is in neither count. The specification now names the cycle and
+       that loss.
+     - Patched control unit bench.
+     - Pass.
+   * - E10
+     - Partial strobes 0x0 to 0xE, unaligned addresses 0x021 to 0x023, and the alias 0x420.
+     - None
+     - No fault. Each gets SLVERR and the counts are unchanged.
+     - Patched control unit bench, patched ``+test=registers``.
+     - Pass. A copy that clears on a partial write fails both.
+   * - E11
+     - ``rst_n`` asserted before, inside and after a clear, with a stale toggle, either release order, and a write
+       waiting through the reset and accepted in the first cycle the readies allow.
+     - None
+     - No fault. Both clear registers reset to 0, the ``lite_clk`` side is released first, and no write is accepted
+       before the ``clk`` side is up, so no clear is lost or invented.
+     - Patched control unit bench, four-state reset-x on the patched RTL.
+     - Pass.
+   * - E12
+     - ``fe_rst_n`` around a clear.
+     - None
+     - No fault. The counters and the clear have no ``fe_clk`` reset, and the store makes no drop on it.
+     - Patched control unit bench.
+     - Pass.
+   * - E13
+     - The new ``lite_clk`` to ``clk`` path of the clear (toggle straight into its ``clk`` copy, as for STATUS)
+       and the setup path from the clear to the 32 counter bits.
+     - Minor
+     - A timing risk, not a fault. Sign-off times both like every other path.
+     - Sign-off ``slack`` on release 1.2, ``make eco-paths``.
+     - Pass: worst hold into the changed registers +36.7 ps at FF, setup +344.2 ps at SS.
+   * - E14
+     - A new flop placed after a synchronizer's first stage would split that pair.
+     - Minor
+     - The ECO never puts a flop after a first stage, nor moves a flop that ends a pair.
+     - ``make eco-layout``, check-floorplan-final.
+     - Pass.
+   * - E15
+     - The chain check passed a spread of two flops and did not look at chain ends.
+     - Medium
+     - As E3.
+     - As E3.
+     - Pass, and fails its bad input.
+   * - E16
+     - The specification gave no latency from a drop's cause at the ports to its count, so a bench could not tell
+       whether a drop near a clear is counted.
+     - Medium
+     - The specification now says when a drop counts, that a discard counts and flags EST_ERR in one cycle, and
+       that the order of a clear and a drop decided near it is free at the ports.
+     - Patched ``+test=pairing``: the sweep checks that DROPS keeps a discard exactly when EST_ERR survives its own
+       clear at the same offset.
+     - Pass.
+   * - E17
+     - The ECO's sign-off configuration had no ``[frozen]`` table, ``make signoff`` did not build or sign off the
+       ECO, and scan shift and reset-x did not run on the ECO's netlist and the patched RTL.
+     - Medium
+     - ``signoff/labasa_pnc_eco.toml`` with the generated ``[frozen]`` table and its goals. ``make signoff`` signs
+       off release 1.1, then builds release 1.2 and runs the own checks on it (``make eco-checks``).
+     - ``make signoff``.
+     - See the run record Release 1.2.
