@@ -321,6 +321,25 @@ models carry none of ``func.sdc``'s timing exceptions, and they differ from flat
    * - ``test_mode`` and ``scan_en`` are held at 0
      - Times scan shift flat, with the netlist, the SPEF and ``shift.sdc``
 
+Release 1.2
+-----------
+
+Release 1.2 changes two registers that software sees, and nothing at the pins. A write of DROPS with all four
+strobes is answered OKAY and clears both of its counters, so software can count dropped symbols and discarded
+estimates over an interval without a reset, and ID reads 0x504E4302 in place of 0x504E4301. Software that must run
+on both releases can read ID and, on release 1.1, keep a copy of DROPS to subtract, since a write there gets
+SLVERR. The interface specification (Registers, Clearing DROPS) gives the timing of the clear against drops and
+reads. A drop counted at the very edge that accepts both a read and the clear is in neither count, so reading and
+clearing DROPS in one cycle can lose one drop a field.
+
+The block was changed by an ECO on release 1.1's routed layout, so the outline, the pins, the power grid, the
+bumps and the constraints of both modes are release 1.1's, and the LEF is the same apart from its header. The scan
+chains keep their ports and their 639 or 640 flops: chains 4 and 8 gained one flop each, and chain 5 gave one
+``clk`` flop to chain 4 and took the new ``lite_clk`` flop. ``make eco-checks`` writes release 1.2's views into
+``build/eco/views/`` with the manifest above, and holds them and the SS, TT and FF timing models to the ECO's
+layout as for release 1.1. The modem's flat timing of the block should be run again on release 1.2's netlist and
+SPEF, since the rerouted nets change some paths slightly.
+
 Seven-layer set-up
 ------------------
 

@@ -136,3 +136,9 @@ eco-paths: checks/eco_paths.tcl $(ECO_PNR)/final.odb
 	  checks/eco_paths.tcl
 
 .PHONY: eco-paths
+
+# Release 1.2's layout picture for the README
+eco-picture: $(ECO_PNR)/final.odb
+	$(KLAYOUT_PYTHON) flow/picture.py --def $(ECO_PNR)/labasa_pnc.def $(addprefix --lef ,$(LAYOUT_LEFS)) --out doc/layout.png
+
+.PHONY: eco-picture

@@ -209,3 +209,27 @@ ended with ``MUTANTS FAIL: interp_base_bit_16, twiddle_change_for_store_bench, s
 found a counterexample, the bench passed so the mutant survived, and the copy was refused.
 ``check-floorplan-final`` is ``checks/check_floorplan.tcl`` on the final DEF, whose failing run is in the table
 above. The scan-leaves and hold-buffer scripts are reports, and fail only where they can't read the layout.
+
+Release 1.2
+-----------
+
+The chain part of the floorplan check now fails a spread of more than one flop and a chain that starts or ends off
+``clk``. ``checks/make_bad_inputs.py`` also writes ``pnr/labasa_pnc_chain.def``, release 1.1's final DEF with
+``u_regs.scale_register[0]`` (a ``lite_clk`` flop of chain 5) taken out of its chain and put at the end of chain 0.
+On it the check failed, and on release 1.1's final DEF and release 1.2's it passed (commit c51ba0e):
+
+.. code-block:: text
+
+   $ CHECK_FLOORPLAN_DEF=build/negative/pnr/labasa_pnc_chain.def PNR_RESULTS=build/negative/pnr \
+       openroad -no_init -no_splash -exit checks/check_floorplan.tcl
+   FAIL  scan chains: chain 0 starts or ends on u_regs.scale_register\[0\]$_SDFFE_PP0P_, which is not on clk
+   7 passed, 1 failed
+   $ CHECK_FLOORPLAN_DEF=build/pnr/labasa_pnc.def PNR_RESULTS=build/pnr openroad -no_init -no_splash -exit checks/check_floorplan.tcl
+   pass  scan chains: 16 chains of 639 to 640 flops, 0 scan flops outside them
+
+``checks/drc_windows.py`` is a report that fails only where it cannot read a DEF or finds no window file.
+``make eco-paths`` fails where it finds no changed register or no new gate, or a scene with no touched path.
+The ECO stage itself stops on a start cell moved or resized, an endpoint under its margin, a router or antenna
+violation, and chains that differ by more than one flop or end off ``clk``. These guards were not run on a bad
+input, apart from the stop when no chain can take a new flop, which ended the stage's first runs before it moved
+a ``clk`` flop off chain 5.
