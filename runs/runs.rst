@@ -27,6 +27,10 @@ Hold trial 4                095efc7 + route        +41.0 f 0       +10.1f 64 edg
 Hold trial 5, no BUFx8      095efc7 + route        +36.2 f 0       +10.0f 31 edges   0     9,176        hold-4.rst
 Hold trial 6                095efc7 + timing only  +45.3   0       +4.6   64 edges   0     9,099        hold-3.rst
 Release 1.1, clean rebuild  c23f5b1   sign-off     +45.3   0       +4.6   64 edges   0     9,099        release-1.1.rst
+Release 1.2 function ECO    8a8de61   ECO          +41.0 f 0       +7.4 f -          0     -            release-1.2.rst
+Release 1.2, whole sign-off 8a8de61   sign-off     +45.3   0       +4.3   -          0     9,103        release-1.2.rst
+Both releases, clean        255bc1c   sign-off     +45.3   0       +4.3   -          0     9,103        release-1.2.rst
+DRC of release 1.2, 8 seeds 255bc1c   sign-off     -       -       -      -          0     -            release-1.2.rst
 =========================== ========= ============ ======= ======= ====== ========== ===== ============ ==========================
 
 \* synthesis's own layout estimate of the miss, worst clock. Area is standard cells without the macros. The

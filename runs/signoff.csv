@@ -14,3 +14,18 @@ labasa_pnc,setup_slack_ns,0.04529
 labasa_pnc,synth_cells,52885
 labasa_pnc,timed_endpoints,54757
 labasa_pnc,wire_length_um,500359
+labasa_pnc_eco,bench_latency_cycles,3734
+labasa_pnc_eco,bench_symbol_cycles,4578
+labasa_pnc_eco,cell_area_um2,9102.57
+labasa_pnc_eco,core_area_um2,47588.8
+labasa_pnc_eco,die_area_um2,49532.7
+labasa_pnc_eco,excepted_endpoints,172
+labasa_pnc_eco,exceptions,11
+labasa_pnc_eco,hold_slack_ns,0.004328
+labasa_pnc_eco,max_delays_ns,6.795
+labasa_pnc_eco,period_ns,0.909
+labasa_pnc_eco,power_mw,136.312
+labasa_pnc_eco,setup_slack_ns,0.04529
+labasa_pnc_eco,synth_cells,52973
+labasa_pnc_eco,timed_endpoints,54767
+labasa_pnc_eco,wire_length_um,501801
