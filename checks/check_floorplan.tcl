@@ -323,6 +323,35 @@ proc next_in_chain {net port_name} {
   return $found
 }
 
+# Unused spare flop, told by its state: clock from a tie cell, outputs open
+proc tied_off {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [regexp {^TIE(HI|LO)} [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc unused_spare {flop} {
+  set clock [$flop findITerm CLK]
+  if {$clock eq "NULL" || ![tied_off $clock]} {
+    return 0
+  }
+  foreach iterm [$flop getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"
+        && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      return 0
+    }
+  }
+  return 1
+}
+
 lassign $scan_master_map plain_prefix scan_prefix
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -387,9 +416,27 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 set spread_ok [expr {$longest - $shortest <= 1}]
-set unchained [expr {[llength $scan_flops] - [dict size $visited]}]
-result "scan chains" [expr {[llength $chain_faults] == 0 && $spread_ok && $unchained == 0 && $shortest > 0}] \
+
+# Every flop off the chains must be an unused spare, whatever its name
+set spare_count 0
+set unchained {}
+foreach flop $scan_flops {
+  if {[dict exists $visited $flop]} {
+    continue
+  }
+  if {[unused_spare $flop]} {
+    incr spare_count
+  } else {
+    lappend unchained [$flop getName]
+  }
+}
+if {[llength $unchained]} {
+  lappend chain_faults "[llength $unchained] scan flops in no chain and not unused spares:\
+    [join [lrange $unchained 0 7] {, }]"
+}
+result "scan chains" [expr {[llength $chain_faults] == 0 && $spread_ok && $shortest > 0}] \
   [expr {[llength $chain_faults] ? [lindex $chain_faults 0] : \
-    "$scan_chains chains of $shortest to $longest flops, $unchained scan flops outside them"}]
+    "$scan_chains chains of $shortest to $longest flops, 0 scan flops outside them,\
+    $spare_count unused spare flops (clock tied off, outputs open)"}]
 
 finish

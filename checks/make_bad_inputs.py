@@ -20,6 +20,12 @@ parser.add_argument("--missing-view", default="labasa_pnc_fast.spef")
 parser.add_argument("--bump-shift", type=float, default=5.0, help="um to the east")
 parser.add_argument("--chain-end-flop", default="u_regs.scale_register[0]$_SDFFE_PP0P_",
                     help="a lite_clk flop that is moved to the end of chain 0")
+parser.add_argument("--spare-netlist", default="", help="a spared layout's netlist; the --pnr one if empty")
+parser.add_argument("--spare-def", default="", help="a spared layout's DEF; the --pnr one if empty")
+parser.add_argument("--spare-flop", default="",
+                    help="an unused spare flop; the netlist's first spare_<cluster>_flop if empty")
+parser.add_argument("--spare-load", default="u_fft.u_bin_out.beat_count[1]$_SDFFE_PP0P_/D",
+                    help="a function cell's input pin that is moved onto the spare flop's output")
 args = parser.parse_args()
 
 
@@ -35,11 +41,10 @@ def replace_once(text, old, new, where):
 
 
 def instance_statement(text, name):
-    start = text.find(f"\\{name} ")
-    if start < 0:
+    match = re.search(rf"^\s*\w+\s+\\?{re.escape(name)}\s*\(", text, re.M)
+    if not match:
         fail(f"no instance {name} in the netlist")
-    start = text.rfind("\n", 0, start) + 1
-    return text[start:text.index(";", start) + 1]
+    return text[match.start():text.index(";", match.start()) + 1]
 
 
 pnr_out = os.path.join(args.out, "pnr")
@@ -153,3 +158,55 @@ for name in names:
     if name != args.missing_view:
         shutil.copy2(os.path.join(args.views, name), views_out)
 print(f"views: {len(names) - 1} of {len(names)} files, without {args.missing_view}")
+
+# Spares: an unused spare flop's QN made to drive a function cell's input,
+# while its clock stays tied off and it stays off every chain
+spare_netlist = args.spare_netlist or os.path.join(args.pnr, "labasa_pnc.v")
+text = open(spare_netlist).read()
+spare = args.spare_flop
+if not spare:
+    first = re.search(r"^\s*SDFH\w+\s+(spare_\d+_flop)\s*\(", text, re.M)
+    if not first:
+        fail(f"no spare flop in {spare_netlist}")
+    spare = first.group(1)
+statement = instance_statement(text, spare)
+clock_net = re.search(r"\.CLK\(\s*([^()]*?)\s*\)", statement)
+if not clock_net or not re.search(rf"^\s*TIE(HI|LO)\w*\s+\S+\s*\(\s*\.[HL]\(\s*{re.escape(clock_net.group(1))}\s*\)",
+                                   text, re.M):
+    fail(f"{spare} has no clock from a tie cell in {spare_netlist}")
+if re.search(r"\.QN\(\s*[^()\s]", statement):
+    fail(f"{spare} drives a net from QN in {spare_netlist}")
+load_name, load_pin = args.spare_load.rsplit("/", 1)
+spare_net = f"{spare}_qn"
+if ".QN(" in statement:
+    changed = re.sub(r"\.QN\(\s*\)", f".QN({spare_net})", statement)
+else:
+    changed = statement.replace("(", f"(.QN({spare_net}), ", 1)
+text = replace_once(text, statement, changed, "spare netlist")
+statement = instance_statement(text, load_name)
+load_net = re.search(rf"\.{load_pin}\(([^()]*)\)", statement)
+if not load_net:
+    fail(f"{load_name} has no pin {load_pin}")
+changed = statement.replace(load_net.group(0), f".{load_pin}({spare_net})")
+text = replace_once(text, statement, changed, "spare netlist")
+first_wire = re.search(r"^\s*wire\s", text, re.M).start()
+text = text[:first_wire] + f" wire {spare_net};\n" + text[first_wire:]
+open(os.path.join(args.out, "netlist_spare.v"), "w").write(text)
+print(f"netlist_spare.v: {load_name} {load_pin} from {spare} QN, was {load_net.group(1)}")
+
+spare_def = args.spare_def or os.path.join(args.pnr, "labasa_pnc.def")
+text = open(spare_def).read()
+nets_start = text.index("\nNETS ")
+def_load = load_name.replace("[", "\\[").replace("]", "\\]")
+if not re.search(rf"^\s*- {re.escape(spare)} SDFH\S+ ", text, re.M):
+    fail(f"no spare flop {spare} in {spare_def}")
+if f"( {spare} QN )" in text:
+    fail(f"{spare} drives a net from QN in {spare_def}")
+old_net = net_with(f"( {def_load} {load_pin} )")
+text = text[:nets_start] + replace_once(text[nets_start:], old_net, old_net.replace(f"( {def_load} {load_pin} ) ", ""),
+                                        "spare DEF")
+count = re.search(r"\nNETS (\d+) ;\n", text)
+text = (text[:count.start()] + f"\nNETS {int(count.group(1)) + 1} ;\n"
+        + f"    - {spare_net} ( {spare} QN ) ( {def_load} {load_pin} ) + USE SIGNAL ;\n" + text[count.end():])
+open(os.path.join(pnr_out, "labasa_pnc_spare.def"), "w").write(text)
+print(f"pnr/labasa_pnc_spare.def: {load_name} {load_pin} from {spare} QN")

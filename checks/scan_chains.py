@@ -26,10 +26,12 @@ body = re.search(r"^\s*module\s+\w+.*?;(.*)^\s*endmodule", text, re.S | re.M)
 if not body:
     fail(f"no module in {args.netlist}")
 
-outputs = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
+outputs = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 keywords = {"input", "output", "inout", "wire", "assign"}
+ports = set(re.findall(r"^\s*output\s+(?:\[\d+:\d+\]\s*)?(\w+)\s*;", body.group(1), re.M))
 driver = {}
-scan_flops = 0
+loaded = set()
+flops = []
 for statement in body.group(1).split(";"):
     match = instance.match(statement)
     if not match or match.group(1) in keywords:
@@ -39,13 +41,32 @@ for statement in body.group(1).split(";"):
     master, name, pins = match.groups()
     pins = dict(connection.findall(pins))
     if master.startswith("SDFH"):
-        scan_flops += 1
+        flops.append((master, name, pins))
     for pin, net in pins.items():
-        if pin in outputs and net:
+        if not net:
+            continue
+        if pin in outputs:
             driver[net] = (master, name, pins)
+        else:
+            loaded.add(net)
+scan_flops = len(flops)
+
+
+# Unused spare flop, told by its state: clock from a tie cell, outputs open.
+# An open output is left out, written empty, or on a net that nothing loads.
+def tied(net):
+    return net in driver and driver[net][0].startswith(("TIEHI", "TIELO"))
+
+
+def is_open(net):
+    return not net or (net not in loaded and re.sub(r"\[\d+\]$", "", net) not in ports)
+
+
+def unused_spare(pins):
+    return tied(pins.get("CLK", "")) and all(is_open(net) for pin, net in pins.items() if pin in outputs)
 
 # Buffers pass, inverters and scan flops (QN) invert
-chained = 0
+chained = set()
 rows = []
 for chain in range(args.chains):
     net = f"scan_out[{chain}]"
@@ -58,6 +79,7 @@ for chain in range(args.chains):
             fail(f"chain {chain} breaks at net {net} after {length} flops: no driver")
         master, name, pins = driver[net]
         if master.startswith("SDFH") and pins.get("QN") == net:
+            chained.add(name)
             length += 1
             parity ^= 1
             net = pins.get("SI", "")
@@ -70,15 +92,19 @@ for chain in range(args.chains):
             fail(f"chain {chain} runs into {master} {name} at net {net}")
         if length > scan_flops:
             fail(f"chain {chain} loops")
-    chained += length
     rows.append((chain, length, parity))
 
+# Every flop off the chains must be an unused spare, whatever its name
+spares = {name for master, name, pins in flops if name not in chained and unused_spare(pins)}
+loose = [name for master, name, pins in flops if name not in chained and name not in spares]
 print(f"{'chain':>5} {'length':>6} {'parity':>6}")
 for chain, length, parity in rows:
     print(f"{chain:>5} {length:>6} {parity:>6}")
-print(f"{chained} of {scan_flops} scan flops in {args.chains} chains")
-if chained != scan_flops:
-    fail(f"{scan_flops - chained} scan flops are in no chain")
+print(f"{len(chained)} of {scan_flops - len(spares)} scan flops in {args.chains} chains")
+print(f"{len(spares)} unused spare flops outside them, clock tied off and outputs open")
+if loose:
+    fail(f"{len(loose)} scan flops are in no chain and not unused spares: {', '.join(loose[:8])}"
+         + (", ..." if len(loose) > 8 else ""))
 
 with open(args.out, "w") as table:
     for chain, length, parity in rows:
