@@ -48,3 +48,30 @@ reset-x:
 # Empty MAX_SLVT_PERCENT keeps the specification's limit
 vt-mix:
 	$(PYTHON) checks/vt_mix.py --netlist $(CHECK_NETLIST) $(if $(MAX_SLVT_PERCENT),--max-slvt-percent $(MAX_SLVT_PERCENT))
+
+# Timing models of two releases at every corner, arc by arc. Differences over
+# MODELS_LIST_PS are listed for the run record, and over MODELS_MAX_PS they fail,
+# the tolerance that the models are allowed against flat timing.
+MODELS_BEFORE ?=
+MODELS_AFTER ?=
+MODELS_COMPARE_DIR ?= $(CHECKS_DIR)/compare_models
+MODELS_LIST_PS ?= 1.0
+MODELS_MAX_PS ?= $(MODEL_CHECK_TOLERANCE)
+
+.PHONY: compare-models
+
+# The models are read where they stand and are no prerequisites here, so that
+# a comparison never starts a layout or view build
+compare-models: checks/compare_models.py checks/compare_timing_model.py
+	@[ -n "$(MODELS_BEFORE)" ] && [ -n "$(MODELS_AFTER)" ] || { echo "FAIL compare-models needs MODELS_BEFORE and MODELS_AFTER"; exit 1; }
+	mkdir -p $(MODELS_COMPARE_DIR)
+	status=0; \
+	for corner in slow typical fast; do \
+	  $(PYTHON) checks/compare_models.py --before $(MODELS_BEFORE)/labasa_pnc_$$corner.lib --after $(MODELS_AFTER)/labasa_pnc_$$corner.lib \
+	    --list-ps $(MODELS_LIST_PS) --max-ps $(MODELS_MAX_PS) --details $(MODELS_COMPARE_DIR)/moved_$$corner.tsv \
+	    > $(MODELS_COMPARE_DIR)/compare_$$corner.txt; result=$$?; \
+	  grep -E 'FAIL|listed|^  ' $(MODELS_COMPARE_DIR)/compare_$$corner.txt | grep -Ev '^(PASS|FAIL) timing model'; \
+	  tail -n 1 $(MODELS_COMPARE_DIR)/compare_$$corner.txt; \
+	  [ $$result -eq 0 ] || status=1; \
+	done; \
+	exit $$status

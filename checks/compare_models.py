@@ -1,0 +1,328 @@
+#!/usr/bin/env python3
+"""Compare two hand-off timing models (Liberty) of the block table by table, in ps."""
+
+import argparse
+import math
+import re
+import sys
+from collections import defaultdict
+
+from compare_timing_model import Table, parse_liberty
+
+TABLE_KINDS = ("cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint")
+TIME_UNITS = {"1ps": 1.0, "10ps": 10.0, "100ps": 100.0, "1ns": 1000.0}
+LOAD_UNITS = {"ff": 1.0, "pf": 1000.0}
+
+
+class InputError(Exception):
+    pass
+
+
+def unit_scales(library):
+    time_unit = library.attributes.get("time_unit")
+    if time_unit is None:
+        raise InputError("no time_unit in the library group")
+    if time_unit.replace(" ", "").lower() not in TIME_UNITS:
+        raise InputError(f"time_unit {time_unit!r} is not handled")
+    time_scale = TIME_UNITS[time_unit.replace(" ", "").lower()]
+    load_scale = None
+    load_unit = library.attributes.get("capacitive_load_unit")
+    if load_unit is not None:
+        if not isinstance(load_unit, list) or len(load_unit) != 2 or load_unit[1].lower() not in LOAD_UNITS:
+            raise InputError(f"capacitive_load_unit {load_unit!r} is not handled")
+        load_scale = float(load_unit[0]) * LOAD_UNITS[load_unit[1].lower()]
+    return time_unit, time_scale, load_scale
+
+
+def index_scale(variable, time_scale, load_scale):
+    if variable.endswith("_transition"):
+        return time_scale
+    if variable.endswith("capacitance"):
+        if load_scale is None:
+            raise InputError(f"index on {variable} without a capacitive_load_unit")
+        return load_scale
+    raise InputError(f"index variable {variable} is not handled")
+
+
+def finite(values, where):
+    for value in values:
+        if not math.isfinite(value):
+            raise InputError(f"{where}: value {value} is not finite")
+
+
+class Model:
+    """Every table of the cell, in ps and fF, under pin, arc and table kind."""
+
+    def __init__(self, path):
+        self.path = path
+        libraries = parse_liberty(path).children("library")
+        if len(libraries) != 1:
+            raise InputError(f"expected one library group, found {len(libraries)}")
+        library = libraries[0]
+        self.time_unit, time_scale, load_scale = unit_scales(library)
+        self.time_scale = time_scale
+        templates = {group.args[0]: group for group in library.children("lu_table_template")}
+        cells = library.children("cell")
+        if len(cells) != 1:
+            raise InputError(f"expected one cell, found {len(cells)}")
+        self.cell = cells[0].args[0]
+
+        # Timing on a bus group stands under the bus name
+        owners = []
+        for group in cells[0].groups:
+            if group.kind == "pin":
+                owners.append(group)
+            elif group.kind == "bus":
+                owners.append(group)
+                for member in group.groups:
+                    if member.kind != "pin" and member.kind != "timing":
+                        raise InputError(f"bus {group.args[0]}: group {member.kind} is not handled")
+                owners.extend(group.children("pin"))
+            elif group.kind != "pg_pin":
+                raise InputError(f"cell group {group.kind} is not handled")
+
+        self.pins = {}
+        self.arcs = set()
+        self.tables = {}
+        for owner in owners:
+            pin = owner.args[0]
+            if pin in self.pins:
+                raise InputError(f"pin {pin} appears twice")
+            self.pins[pin] = owner.attributes.get("direction", "-")
+            seen = defaultdict(int)
+            for timing in owner.groups:
+                if timing.kind == "pin" and owner.kind == "bus":
+                    continue
+                if timing.kind != "timing":
+                    raise InputError(f"pin {pin}: group {timing.kind} is not handled")
+                # Early delays stand in the groups with an sdf_cond, late
+                # delays and the checks in groups without
+                arc = (
+                    timing.attributes.get("related_pin", "-"),
+                    timing.attributes.get("timing_type", "combinational"),
+                    timing.attributes.get("timing_sense", "-"),
+                    "early" if "sdf_cond" in timing.attributes else "-",
+                )
+                seen[arc] += 1
+                if seen[arc] > 1:
+                    arc = arc[:3] + (f"{arc[3]} #{seen[arc]}",)
+                self.arcs.add((pin,) + arc)
+                for group in timing.groups:
+                    if group.kind not in TABLE_KINDS:
+                        raise InputError(f"pin {pin} arc {' '.join(arc)}: table {group.kind} is not handled")
+                    key = (pin,) + arc + (group.kind,)
+                    if key in self.tables:
+                        raise InputError(f"{' '.join(key)} appears twice")
+                    where = " ".join(key)
+                    try:
+                        table = Table(group, templates)
+                    except (KeyError, IndexError, ValueError) as error:
+                        raise InputError(f"{where}: {error}")
+                    table.indices = [[value * index_scale(variable, time_scale, load_scale) for value in index]
+                                     for variable, index in zip(table.variables, table.indices)]
+                    table.values = [[value * time_scale for value in row] for row in table.values]
+                    for index in table.indices:
+                        finite(index, where)
+                    for row in table.values:
+                        finite(row, where)
+                    self.tables[key] = table
+        if not self.tables:
+            raise InputError("no timing tables")
+
+
+def read_model(path):
+    try:
+        return Model(path)
+    except IndexError:
+        print(f"FAIL cannot read timing model {path}: it ends inside a statement or group")
+        return None
+    except (OSError, UnicodeDecodeError, InputError, ValueError, KeyError, RecursionError) as error:
+        print(f"FAIL cannot read timing model {path}: {error}")
+        return None
+
+
+def same_index(first, second):
+    if len(first) != len(second):
+        return False
+    return all(abs(a - b) <= 1e-6 * max(1.0, abs(a), abs(b)) for a, b in zip(first, second))
+
+
+def shape_fault(before, after):
+    if before.variables != after.variables:
+        return f"variables {','.join(before.variables) or 'scalar'} before, {','.join(after.variables) or 'scalar'} after"
+    for number, (first, second) in enumerate(zip(before.indices, after.indices), start=1):
+        if len(first) != len(second):
+            return f"index_{number} of {len(first)} points before, {len(second)} after"
+        if not same_index(first, second):
+            point = next(point for point, (a, b) in enumerate(zip(first, second)) if not same_index([a], [b]))
+            return f"index_{number} point {point} at {first[point]:g} before, {second[point]:g} after"
+    before_shape = [len(row) for row in before.values]
+    after_shape = [len(row) for row in after.values]
+    if before_shape != after_shape:
+        return f"values {len(before_shape)}x{max(before_shape)} before, {len(after_shape)}x{max(after_shape)} after"
+    return None
+
+
+def location(table, row, column):
+    points = [table.indices[0][row]] if table.variables else []
+    if len(table.variables) == 2:
+        points.append(table.indices[1][column])
+    if not points:
+        return "scalar"
+    return f"({row},{column}) at {'/'.join(f'{point:g}' for point in points)}" if len(points) == 2 else f"({row}) at {points[0]:g}"
+
+
+def base_name(pin):
+    return re.sub(r"\[\d+\]$", "", pin)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--before", required=True, help="timing model of the earlier release")
+    parser.add_argument("--after", required=True, help="timing model of the new release, same corner")
+    parser.add_argument("--list-ps", type=float, required=True, help="list every table that moves by more than this")
+    parser.add_argument("--max-ps", type=float, required=True, help="largest allowed difference")
+    parser.add_argument("--details", help="every value moved by more than --list-ps, tab separated")
+    options = parser.parse_args()
+    if not 0 <= options.list_ps <= options.max_ps:
+        parser.error("need 0 <= --list-ps <= --max-ps")
+
+    print(f"timing model {options.after} against {options.before}")
+    before = read_model(options.before)
+    after = read_model(options.after)
+    if before is None or after is None:
+        print(f"FAIL timing model {options.after} against {options.before}: not read")
+        return 1
+
+    # Both read into ps, whatever each file's unit
+    failed = 0
+    for name, model in (("before", before), ("after", after)):
+        print(f"{name}: {model.path}, cell {model.cell}, time unit {model.time_unit} "
+              f"(values x{model.time_scale:g} to ps), {len(model.pins)} pins, {len(model.arcs)} arcs, {len(model.tables)} tables")
+    if before.cell != after.cell:
+        print(f"FAIL cell {before.cell} before, {after.cell} after")
+        failed += 1
+
+    missing_pins = sorted(set(before.pins) - set(after.pins))
+    extra_pins = sorted(set(after.pins) - set(before.pins))
+    turned = sorted(pin for pin in set(before.pins) & set(after.pins) if before.pins[pin] != after.pins[pin])
+    for label, pins in (("pins missing after", missing_pins), ("pins new after", extra_pins), ("pins with a new direction", turned)):
+        if pins:
+            print(f"FAIL {label}: {' '.join(pins[:10])} ({len(pins)} in all)")
+            failed += 1
+    missing_arcs = sorted(before.arcs - after.arcs)
+    extra_arcs = sorted(after.arcs - before.arcs)
+    for label, arcs in (("arc missing after", missing_arcs), ("arc new after", extra_arcs)):
+        for arc in arcs:
+            print(f"FAIL {label}: {' '.join(arc)}")
+        failed += bool(arcs)
+
+    # Table by table: the largest difference and where it sits
+    results = {}
+    for key in sorted(set(before.tables) | set(after.tables)):
+        old = before.tables.get(key)
+        new = after.tables.get(key)
+        if new is None:
+            results[key] = ("missing after", None)
+            continue
+        if old is None:
+            results[key] = ("new after", None)
+            continue
+        fault = shape_fault(old, new)
+        if fault:
+            results[key] = (fault, None)
+            continue
+        moved = []
+        for row, (old_row, new_row) in enumerate(zip(old.values, new.values)):
+            for column, (old_value, new_value) in enumerate(zip(old_row, new_row)):
+                moved.append((round(new_value - old_value, 6), row, column, old_value, new_value))
+        results[key] = (None, moved)
+
+    compared = [moved for fault, moved in results.values() if moved is not None]
+    value_count = sum(len(moved) for moved in compared)
+    faults = {key: fault for key, (fault, _) in results.items() if fault}
+    failed += bool(faults)
+
+    def worst(moved):
+        return max(moved, key=lambda point: abs(point[0]))
+
+    # One row per port, folding bus bits, with the worst bit named
+    rows = defaultdict(list)
+    for key in results:
+        rows[(base_name(key[0]),) + key[1:]].append(key)
+    print(f"{'pin':<16} {'bits':>4} {'related':<12} {'timing_type':<20} {'sense':<15} {'set':<6} {'table':<16} "
+          f"{'diff ps':>8}  {'where':<44} result")
+    over_list = 0
+    over_max = 0
+    for row_key, keys in sorted(rows.items()):
+        pin, related, kind, sense, group, table = row_key
+        measured = [(worst(results[key][1]), key[0]) for key in keys if results[key][1]]
+        bad = [results[key][0] for key in keys if results[key][0]]
+        if measured and max(abs(item[0][0]) for item in measured) > 0:
+            point, bit = max(measured, key=lambda item: abs(item[0][0]))
+            difference = point[0]
+            bit_text = "" if bit == pin else f"{bit} "
+            where = bit_text + location(before.tables[(bit,) + row_key[1:]], point[1], point[2])
+            difference_text = f"{difference:+.2f}"
+        else:
+            difference = 0.0
+            where = "-"
+            difference_text = "0.00" if measured else "-"
+        if bad:
+            result = f"FAIL, {bad[0]}" + (f" ({len(bad)} bits)" if len(bad) > 1 else "")
+        elif abs(difference) > options.max_ps:
+            result = f"FAIL, over {options.max_ps:g} ps"
+        elif abs(difference) > options.list_ps:
+            result = f"listed, over {options.list_ps:g} ps"
+        else:
+            result = "pass"
+        print(f"{pin:<16} {len(keys):>4} {related:<12} {kind:<20} {sense:<15} {group:<6} {table:<16} "
+              f"{difference_text:>8}  {where:<44} {result}")
+
+    # Every table over the listing threshold, bit by bit, for the run record
+    details = []
+    listed = []
+    for key, (fault, moved) in sorted(results.items()):
+        if not moved:
+            continue
+        over = [point for point in moved if abs(point[0]) > options.list_ps]
+        if not over:
+            continue
+        over_list += 1
+        point = worst(moved)
+        over_max += abs(point[0]) > options.max_ps
+        listed.append(f"{' '.join(key)}: {len(over)} of {len(moved)} values over {options.list_ps:g} ps, "
+                      f"largest {point[0]:+.2f} ps {location(before.tables[key], point[1], point[2])} "
+                      f"({point[3]:.2f} to {point[4]:.2f} ps)")
+        for difference, row, column, old_value, new_value in over:
+            details.append("\t".join(key) + f"\t{row}\t{column}\t{old_value:.4f}\t{new_value:.4f}\t{difference:+.4f}")
+    failed += bool(over_max)
+    if listed:
+        print(f"tables that moved by more than {options.list_ps:g} ps:")
+        for line in listed:
+            print(f"  {line}")
+    if options.details:
+        with open(options.details, "w") as stream:
+            stream.write(f"# Generated by checks/compare_models.py --before {options.before} --after {options.after}\n")
+            stream.write("pin\trelated\ttiming_type\tsense\tset\ttable\trow\tcolumn\tbefore_ps\tafter_ps\tdifference_ps\n")
+            for line in details:
+                stream.write(line + "\n")
+
+    largest = max((worst(moved) + (key,) for key, (_, moved) in results.items() if moved),
+                  key=lambda point: abs(point[0]), default=None)
+    largest_text = "0.00 ps" if largest is None or largest[0] == 0 else \
+        f"{largest[0]:+.2f} ps on {' '.join(largest[5])} {location(before.tables[largest[5]], largest[1], largest[2])}"
+    if not compared:
+        failed += 1
+    verdict = "PASS" if not failed else "FAIL"
+    print(f"{verdict} timing model {options.after} against {options.before}: {len(compared)} tables and {value_count} values compared, "
+          f"largest difference {largest_text}, {over_list} tables over {options.list_ps:g} ps, {over_max} over {options.max_ps:g} ps, "
+          f"{len(missing_arcs)} arcs and {sum(fault == 'missing after' for fault in faults.values())} tables missing, "
+          f"{len(extra_arcs)} arcs and {sum(fault == 'new after' for fault in faults.values())} tables new, "
+          f"{sum(fault not in ('missing after', 'new after') for fault in faults.values())} index or shape mismatches, "
+          f"{len(missing_pins) + len(extra_pins)} pins in one model only")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
