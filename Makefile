@@ -16,6 +16,7 @@ include flow/route.mk
 include flow/views.mk
 include flow/eco.mk
 include eco/eco.mk
+include flow/spares.mk
 include checks/checks.mk
 include checks/hold_correlation.mk
 include checks/mutants.mk
@@ -24,7 +25,7 @@ include signoff/signoff.mk
 include tests/unit/control/control.mk
 include tests/unit/fft/fft.mk
 
-.PHONY: ci signoff signoff-release-1.1 signoff-release-1.2 cases check-cases check-model unit unit-front bench early clean
+.PHONY: ci signoff signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 cases check-cases check-model unit unit-front bench early clean
 
 # Model and vectors
 cases:
@@ -53,19 +54,23 @@ early: $(PNR_RESULTS)/placed.def
 
 # What every landing must pass; release 1.2's patch is applied first
 ci: eco-sources check-model unit-fft unit-store-reset unit-twiddle test-seven-layer bench eco-bench sim-bench eco-sim-bench \
-  eco-unit-control place check-floorplan equiv-placed early
+  eco-unit-control spares-design place check-floorplan equiv-placed early
 
-# Both releases from a clean checkout to GDS, the whole sign-off and the project's own checks:
-# release 1.1 as built by the flow, then release 1.2 as the ECO on its routed database.
+# Every release from a clean checkout to GDS, the whole sign-off and the project's own checks:
+# release 1.1 as built by the flow, release 1.2 as the ECO on its routed database, and
+# release 1.3 as the spare cells added to release 1.2's routed database.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, SIGNOFF_FLAGS=--release runs the release bars
 SIGNOFF_FLAGS ?=
-signoff: signoff-release-1.1 signoff-release-1.2
+signoff: signoff-release-1.1 signoff-release-1.2 signoff-release-1.3
 
 signoff-release-1.1: gds own-checks check-power-sources check-pin-table views check-views check-timing-model
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/labasa_pnc
 
 signoff-release-1.2: eco-gds check-eco-frozen eco-checks
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/labasa_pnc_eco
+
+signoff-release-1.3: spares-gds check-spares-frozen spares-wires spares-checks
+	$(SIGNOFF) run $(SPARE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/labasa_pnc_spares
 
 clean:
 	rm -rf build/*

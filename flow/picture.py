@@ -11,6 +11,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then the cells'")
 parser.add_argument("--macros", default="fakeram.*", help="masters drawn as macros")
 parser.add_argument("--width", type=int, default=900)
+parser.add_argument("--mark", help="instances whose groups (NAME_N_*) are marked, such as spare_*")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -62,6 +63,25 @@ for cell in list(layout.each_cell()):
 top.shapes(die_layer).insert(top.shapes(cell_layer))
 top.shapes(cell_layer).clear()
 
+# Marked groups: a square around each group's cells, drawn over the rest
+mark_layer = layout.layer(4, 0)
+if args.mark:
+    text = open(args.def_file).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    prefix = re.escape(args.mark.rstrip("*"))
+    groups = {}
+    for match in re.finditer(rf"^\s*- {prefix}(\d+)_\S* (\S+) .*?\( (-?\d+) (-?\d+) \)", components, re.M):
+        group, master, x, y = match.groups()
+        width, height = sizes.get(master, (0.0, 0.0))
+        box = db.DBox(int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height)
+        groups[group] = groups[group] + box if group in groups else box
+    if not groups:
+        raise SystemExit(f"picture: no instance matches {args.mark}")
+    for box in groups.values():
+        top.shapes(mark_layer).insert(box.enlarged(1.5, 1.5))
+    print(f"picture: {len(groups)} groups of {args.mark} marked")
+
 view = lay.LayoutView()
 index = view.show_layout(layout, False)
 view.set_config("background-color", "#ffffff")
@@ -81,7 +101,7 @@ def show(layer, datatype, frame, fill, dither, width=1, transparent=False):
     view.insert_layer(view.end_layers(), node)
 
 
-# Dither patterns: 0 solid, 2 fine dots, 5 sparse dots
+# Dither patterns: 0 solid, 1 hollow, 2 fine dots, 5 sparse dots
 show(3, 0, 0x000000, 0xffffff, 0, width=2)
 show(1, 0, 0xd89850, 0xf0c080, 0)
 for level in range(2, 8):
@@ -89,6 +109,7 @@ for level in range(2, 8):
 for level in (5, 6, 7):
     show(level * 10, 5, 0x909090, 0xb8b8b8, 2, transparent=True)
 show(2, 0, 0x203060, 0x4060a8, 0, width=2)
+show(4, 0, 0xd01010, 0xd01010, 1, width=2)
 
 view.max_hier()
 view.zoom_fit()
