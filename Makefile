@@ -69,7 +69,7 @@ signoff-release-1.1: gds own-checks check-power-sources check-pin-table views ch
 signoff-release-1.2: eco-gds check-eco-frozen eco-checks
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/labasa_pnc_eco
 
-signoff-release-1.3: spares-gds check-spares-frozen spares-wires spares-checks
+signoff-release-1.3: spares-gds spares-wires spares-checks
 	$(SIGNOFF) run $(SPARE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/labasa_pnc_spares
 
 clean:

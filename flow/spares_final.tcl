@@ -26,6 +26,10 @@ foreach vt {L SL} {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 filler_placement $fill_cells
+
+# A DEF carries no connection rules, so the new fill gets its supplies here
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 set fill_after 0
@@ -49,6 +53,33 @@ puts "Spares: [llength $spares] spare and tie cells, [expr {$fill_after - $fill_
 write_db $spare_dir/final.odb
 write_def $spare_dir/$design.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $spare_dir/$design.v
+
+# Every start pin's worst setup and hold slack over the scenes, skipping
+# unconstrained ones, keyed by the timer's name
+proc start_pin_slacks {} {
+  set slacks {}
+  foreach pin [get_pins *] {
+    set cell [get_full_name [$pin instance]]
+    if {[string match spare_* $cell]} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {abs($setup) < 1e20 || abs($hold) < 1e20} {
+      dict set slacks [get_full_name $pin] [list $setup $hold $cell]
+    }
+  }
+  return $slacks
+}
+
+# Release 1.2's parasitics on the same netlist, for the figures before
+set start_spef_dir [setting SPARE_START_SPEF_DIR build/eco/pnr]
+foreach scene {slow fast shift_slow shift_fast} {
+  read_spef -corner $scene $start_spef_dir/${design}_[regsub {^shift_} $scene {}].spef
+}
+source $sdc_file
+add_shift_mode
+set start_slacks [start_pin_slacks]
 
 # Parasitics as sign-off extracts them
 set ::env(EXTRACT_DEF) $spare_dir/$design.def
@@ -97,20 +128,15 @@ while {[gets $channel line] >= 0} {
 close $channel
 set channel [open $spare_dir/neighbours.txt]
 set cell_names {}
-set cluster_of {}
 while {[gets $channel line] >= 0} {
-  lassign $line name cluster_index
-  lappend cell_names $name
-  dict set cluster_of [string map {\\ {}} $name] $cluster_index
+  lappend cell_names [lindex $line 0]
 }
 close $channel
 write_neighbour_slacks $cell_names $spare_dir/after_neighbours.txt
 set channel [open $spare_dir/after_neighbours.txt]
 set neighbour_rows {}
-set costly {}
 set max_pin_loss [setting SPARE_MAX_LOSS 1.0]
-set pin_loss 0.0
-set pin_loss_name ""
+set neighbour_loss 0.0
 while {[gets $channel line] >= 0} {
   switch [lindex $line 0] {
     worst {
@@ -128,19 +154,63 @@ while {[gets $channel line] >= 0} {
             set loss [expr {max($loss, $before - $after)}]
           }
         }
-        if {$loss > $pin_loss} {
-          set pin_loss $loss
-          set pin_loss_name $pin
-        }
-        set cluster_index [dict get $cluster_of [regsub {/[^/]+$} $pin {}]]
-        if {$loss > $max_pin_loss} {
-          dict set costly $cluster_index 1
-        }
+        set neighbour_loss [expr {max($neighbour_loss, $loss)}]
+
       }
     }
   }
 }
 close $channel
+
+# A start pin that lost more than the allowed slack is charged to the cluster
+# nearest its cell, which moves in the next round
+set centers {}
+set channel [open $spare_dir/clusters.txt]
+while {[gets $channel line] >= 0} {
+  if {![string match #* $line]} {
+    lassign $line cluster_index kind x y
+    lappend centers [list $cluster_index [expr {$x * [$block getDbUnitsPerMicron]}] [expr {$y * [$block getDbUnitsPerMicron]}]]
+  }
+}
+close $channel
+set final_slacks [start_pin_slacks]
+set costly {}
+set pin_loss 0.0
+set pin_loss_name ""
+set losing_pins 0
+dict for {pin before_figures} $start_slacks {
+  if {![dict exists $final_slacks $pin]} {
+    error "Spares: start pin $pin has no timing on release 1.3"
+  }
+  lassign $before_figures setup_before hold_before cell
+  lassign [dict get $final_slacks $pin] setup hold
+  set loss 0.0
+  foreach before [list $setup_before $hold_before] after [list $setup $hold] {
+    if {abs($before) < 1e20 && abs($after) < 1e20} {
+      set loss [expr {max($loss, $before - $after)}]
+    }
+  }
+  if {$loss > $pin_loss} {
+    set pin_loss $loss
+    set pin_loss_name $pin
+  }
+  if {$loss <= $max_pin_loss} {
+    continue
+  }
+  incr losing_pins
+  set box [[sta::sta_to_db_inst [[get_pins $pin] instance]] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest ""
+  foreach center $centers {
+    lassign $center cluster_index center_x center_y
+    set distance [expr {abs($center_x - $x) + abs($center_y - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $cluster_index]
+    }
+  }
+  dict set costly [lindex $nearest 1] 1
+}
 
 # Leakage of the spares and of the whole block at the slow corner
 report_power -scene slow > $spare_dir/power_slow.rpt
@@ -175,8 +245,10 @@ puts $channel "Worst path through the cells beside a spare, ps, release 1.2 then
 foreach row $neighbour_rows {
   puts $channel $row
 }
-puts $channel [format "largest loss at one pin %.2f ps %s" $pin_loss $pin_loss_name]
-puts $channel [format "clusters costing a pin more than %.1f ps: %d" $max_pin_loss [dict size $costly]]
+puts $channel [format "largest loss at a neighbour's pin %.2f ps" $neighbour_loss]
+puts $channel ""
+puts $channel [format "Start pins timed %d, largest loss %.2f ps at %s" [dict size $start_slacks] $pin_loss $pin_loss_name]
+puts $channel [format "pins losing more than %.1f ps: %d, charged to %d clusters" $max_pin_loss $losing_pins [dict size $costly]]
 close $channel
 
 # Clusters to move in another round

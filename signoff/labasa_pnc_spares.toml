@@ -1,5 +1,5 @@
 # Sign-off of release 1.3: spare cells in the base layers of the routed release 1.2 block
-include = ["signoff/labasa_pnc.limits.toml", "signoff/labasa_pnc.power.toml", "signoff/labasa_pnc_spares.frozen.toml"]
+include = ["signoff/labasa_pnc.limits.toml", "signoff/labasa_pnc.power.toml"]
 design = "build/eco/src/design.json"
 
 [files]
@@ -64,6 +64,14 @@ reason = "in scan the reset synchronizers are bypassed, so the pins drive every 
 [platform]
 lef = ["build/platform/asap7_tech_1x_201209.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef"]
 
+
+# The start is release 1.2's final DEF, written with its final database,
+# since sign-off's database reader refuses the layout tool's .odb
+[frozen]
+start = "build/eco/pnr/labasa_pnc.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = ["spare_*"]
+reason = "the spare cells and their tie cells are new in the base layers, join no function and take no clock (logic, placement, clock_tree); sign-off leaves fill out of these comparisons"
 
 # The stage's own bars: no start cell moves, changes size or goes, and it
 # adds at most twice the 1,358 planned spare and tie cells
