@@ -153,14 +153,48 @@ def shape_fault(before, after):
     for number, (first, second) in enumerate(zip(before.indices, after.indices), start=1):
         if len(first) != len(second):
             return f"index_{number} of {len(first)} points before, {len(second)} after"
-        if not same_index(first, second):
-            point = next(point for point, (a, b) in enumerate(zip(first, second)) if not same_index([a], [b]))
-            return f"index_{number} point {point} at {first[point]:g} before, {second[point]:g} after"
     before_shape = [len(row) for row in before.values]
     after_shape = [len(row) for row in after.values]
     if before_shape != after_shape:
         return f"values {len(before_shape)}x{max(before_shape)} before, {len(after_shape)}x{max(after_shape)} after"
     return None
+
+
+def index_moves(before, after):
+    """Index points that differ, as text, or an empty list."""
+    moves = []
+    for number, (first, second) in enumerate(zip(before.indices, after.indices), start=1):
+        for point, (a, b) in enumerate(zip(first, second)):
+            if not same_index([a], [b]):
+                moves.append(f"index_{number} point {point} {a:g} to {b:g}")
+    return moves
+
+
+def along(index, value):
+    """Segment and fraction of a value on an index, straight on past either end."""
+    if len(index) == 1:
+        return 0, 0.0
+    segment = 0
+    while segment < len(index) - 2 and value > index[segment + 1]:
+        segment += 1
+    low, high = index[segment], index[segment + 1]
+    return segment, (value - low) / (high - low)
+
+
+def value_at(table, row_point, column_point):
+    """The table's value at a slew and load, by linear interpolation, as a timer reads it."""
+    if not table.variables:
+        return table.values[0][0]
+    row, row_fraction = along(table.indices[0], row_point)
+    rows = [row, min(row + 1, len(table.indices[0]) - 1)]
+    if len(table.variables) == 1:
+        line = table.values[0] if len(table.values) == 1 else [values[0] for values in table.values]
+        return line[rows[0]] + row_fraction * (line[rows[1]] - line[rows[0]])
+    column, column_fraction = along(table.indices[1], column_point)
+    columns = [column, min(column + 1, len(table.indices[1]) - 1)]
+    lower = table.values[rows[0]][columns[0]] + column_fraction * (table.values[rows[0]][columns[1]] - table.values[rows[0]][columns[0]])
+    upper = table.values[rows[1]][columns[0]] + column_fraction * (table.values[rows[1]][columns[1]] - table.values[rows[1]][columns[0]])
+    return lower + row_fraction * (upper - lower)
 
 
 def location(table, row, column):
@@ -219,6 +253,7 @@ def main():
 
     # Table by table: the largest difference and where it sits
     results = {}
+    interpolated = {}
     for key in sorted(set(before.tables) | set(after.tables)):
         old = before.tables.get(key)
         new = after.tables.get(key)
@@ -232,9 +267,24 @@ def main():
         if fault:
             results[key] = (fault, None)
             continue
+        # Where an index point moved (a pin's own load is the first point of
+        # its load index), the new table is read at the old points
+        moves = index_moves(old, new)
+        if moves:
+            interpolated[key] = moves
         moved = []
-        for row, (old_row, new_row) in enumerate(zip(old.values, new.values)):
-            for column, (old_value, new_value) in enumerate(zip(old_row, new_row)):
+        for row, old_row in enumerate(old.values):
+            for column, old_value in enumerate(old_row):
+                if moves:
+                    row_point = old.indices[0][row] if old.variables else 0.0
+                    column_point = old.indices[1][column] if len(old.variables) == 2 else 0.0
+                    if len(old.variables) == 1 and len(old.values) > 1:
+                        row_point = old.indices[0][row]
+                    elif len(old.variables) == 1:
+                        row_point = old.indices[0][column]
+                    new_value = value_at(new, row_point, column_point)
+                else:
+                    new_value = new.values[row][column]
                 moved.append((round(new_value - old_value, 6), row, column, old_value, new_value))
         results[key] = (None, moved)
 
@@ -308,6 +358,11 @@ def main():
             for line in details:
                 stream.write(line + "\n")
 
+    if interpolated:
+        print(f"tables whose index points moved, read at the earlier points:")
+        for key, moves in sorted(interpolated.items()):
+            print(f"  {' '.join(key)}: {'; '.join(moves)}")
+
     largest = max((worst(moved) + (key,) for key, (_, moved) in results.items() if moved),
                   key=lambda point: abs(point[0]), default=None)
     largest_text = "0.00 ps" if largest is None or largest[0] == 0 else \
@@ -319,7 +374,8 @@ def main():
           f"largest difference {largest_text}, {over_list} tables over {options.list_ps:g} ps, {over_max} over {options.max_ps:g} ps, "
           f"{len(missing_arcs)} arcs and {sum(fault == 'missing after' for fault in faults.values())} tables missing, "
           f"{len(extra_arcs)} arcs and {sum(fault == 'new after' for fault in faults.values())} tables new, "
-          f"{sum(fault not in ('missing after', 'new after') for fault in faults.values())} index or shape mismatches, "
+          f"{sum(fault not in ('missing after', 'new after') for fault in faults.values())} shape mismatches, "
+          f"{len(interpolated)} tables with moved index points, "
           f"{len(missing_pins) + len(extra_pins)} pins in one model only")
     return 1 if failed else 0
 
