@@ -340,6 +340,33 @@ chains keep their ports and their 639 or 640 flops: chains 4 and 8 gained one fl
 layout as for release 1.1. The modem's flat timing of the block should be run again on release 1.2's netlist and
 SPEF, since the rerouted nets change some paths slightly.
 
+Release 1.3
+-----------
+
+Release 1.3 adds spare cells to the base layers of release 1.2 and changes nothing that the block does. Software
+cannot see it: every register, its reset value and its timing are release 1.2's, and ID stays 0x504E4302, because
+ID names the function and the function is unchanged. The pins, the outline, the power grid and bumps, the clock
+tree, the scan chains and the constraints of both modes are release 1.2's, and the LEF is the same apart from its
+header. The netlist gains 1,358 cells that drive nothing (``spare_*``), which the modem's equivalence, flat timing
+and DFT flows should expect: the spare flops have their clock pins on a tie-low net, so they are no clock sinks and
+no scan cells, and every spare output is open.
+
+The point of release 1.3 is that a later function fix can change metal only. There are 97 clusters, placed where
+the logic is and more densely in the register block, each of 12 spares (a scan flop, an AO22, an XOR2, an AOI21,
+an OAI21, two NAND2, two NOR2, a BUFx2 and two INVx1) and a tie-high and a tie-low cell. The plan (Floorplan, Spare
+cells) lists them and their reach. A fix made with them:
+
+- takes a spare's inputs off its cluster's tie net and wires them to the logic on M1 to M4, and leaves any input
+  it does not use on the tie net of the level that suits (an AOI21 with B left tied low is a NAND2);
+- uses a spare flop as a register by wiring D, SI, SE and CLK: SI from a chain flop's QN and QN on to that flop's
+  next flop, SE and CLK from a neighbour on the same clock-tree leaf, as release 1.2's new registers were joined;
+  the project's chain check and scan shift fail on a flop with a working clock that is on no chain;
+- keeps M5 to M7, the cells, their places, the taps and the fill as they are, so the base masks are reused.
+
+``make spares-checks`` writes release 1.3's views into ``build/spares/views/``. Its timing models were compared
+with release 1.2's arc by arc (run record Release 1.3), so a top that was closed with release 1.2's views can
+take them unchanged; the modem's flat timing should still be run on release 1.3's netlist and SPEF.
+
 Seven-layer set-up
 ------------------
 

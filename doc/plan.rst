@@ -407,6 +407,122 @@ pins are the M7 straps. ``checks/check_floorplan.tcl`` holds the placed design t
 utilization, the keep-outs, the macro orientations, the chains and the routing layers, and it passed on the first
 placement.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the base layers (cells, their places, taps and fill) are frozen, and a late function fix must
+be made in metal alone, on M1 to M4 and their vias, with M5 to M7 unchanged. Release 1.3 therefore adds clusters
+of unused spare cells to the routed release 1.2 block. Each cluster holds the cells below, all in LVT, the flavour
+of almost all of the block's logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 56
+
+   * - Cell
+     - Count
+     - Area (um2)
+     - Inputs tied to
+   * - ``SDFHx1`` (the block's scan flop)
+     - 1
+     - 0.3645
+     - low (D, SI, SE and CLK)
+   * - ``AO22x1`` (data select)
+     - 1
+     - 0.1312
+     - low
+   * - ``XOR2x1``
+     - 1
+     - 0.1750
+     - low
+   * - ``AOI21x1``
+     - 1
+     - 0.1166
+     - low
+   * - ``OAI21x1``
+     - 1
+     - 0.1166
+     - high
+   * - ``NAND2x1``
+     - 2
+     - 0.0875 each
+     - high
+   * - ``NOR2x1``
+     - 2
+     - 0.0875 each
+     - low
+   * - ``BUFx2``
+     - 1
+     - 0.0729
+     - low
+   * - ``INVx1``
+     - 2
+     - 0.0437 each
+     - low
+   * - ``TIEHIx1`` and ``TIELOx1``
+     - 1 each
+     - 0.0437 each
+     - drive the cluster's ``spare_N_hi`` and ``spare_N_lo``
+
+A cluster is 12 spares and 2 tie cells, 1.502 um2 in all. Every spare input is on its own cluster's tie net, never
+on a rail, and every output is open. The flop is the block's scan flop cell, so a fix that uses it joins a chain
+by metal (SI from the chain, QN to the next flop, SE and CLK from a neighbour's leaf), as release 1.2's new
+registers did. A plain flop with an ``AO22x1`` select and an inverter would need 0.467 um2 against 0.3645, and would stop
+both chain tracers. Its clock pin is tied low, so it loads no clock net and joins no chain. The names are ``spare_N_KIND``
+(``spare_12_nand2_a``, ``spare_12_flop``) and ``spare_N_tie_hi`` and ``spare_N_tie_lo``, the cells are marked
+``dont_touch`` and placed FIXED, and the tie nets ``dont_touch``, so no repair uses, moves or removes them.
+
+How many
+   Release 1.2 mapped by hand onto spares in the register block needs about 16 gates and 2 flops: the DROPS
+   write decode from the address and strobes (2 NAND2 and a NOR2), the toggle register and its toggle (a flop and
+   an XOR2), its ``clk`` copy with its reset (a flop and a NOR2), the clear pulse (an XOR2), the counters' reset
+   joined with the clear (a NOR2 and an INV for the OR, and 2 BUFx2 to drive the counter bits' reset pins, which
+   the clear must take off the reset net that ``symbol_count`` shares), bit 0 of each counter counting a drop in
+   the clear's cycle (2 AOI21), the write response (an OAI21), and the ID's two changed bits, which synthesis
+   folded into the read data logic of ``rdata[1:0]`` (2 AO22 or AOI21). That is 15 gates and 2 flops. The
+   mapping was read off the RTL and the release 1.2 ECO's list of changed registers, not tried on the netlist,
+   so it is an estimate. Release 1.2's own ECO copied 179 synthesized gates for the same change. We want twice the
+   hand count within reach of the unit, 30 gates and 4 flops, so at least 4 clusters near the register block.
+
+Where
+   Clusters follow the logic. The core is cut into 18 um squares, and every square with at least 8 um2 of logic
+   (fill and taps left out) gets a cluster at its logic's centroid. The register block, the FFT controller and the
+   clock and reset unit get a finer grid of 9 um squares: a square with 8 or more of their flops gets a cluster at
+   the flops' centroid, unless another cluster is within 6.75 um. Logic still more than 20 um from every cluster
+   (port buffers, cells in the pin channels between the store macros) gets a cluster at the centroid of the far
+   cells around the farthest one, until none is left. Each cell then takes the nearest free sites to its cluster's
+   centre: sites under fill only, none over a macro or in its 2 um halo, none under a start net's M1 shape, and
+   at most one start net's M2 shape over it (none within 0.1 um for the flop, which has M2 shapes of its own), so
+   that the router can reach its pins while every start net keeps its wiring. The pin channels' soft blockages
+   kept only the global placer out, and logic sits in them, so spares may too.
+
+Reach
+   The reach is the longest distance, along x plus y, from any logic cell's centre to its nearest cluster's
+   centre, since a metal fix on M1 to M4 runs along tracks. On release 1.3 it is 23.1 um (median 8.0 um, 99th
+   percentile 16.5 um); it is over the 20 um aim where a cluster's nearest free sites lie off its centre, or where
+   a cluster moved for timing. A 23 um connection on M2 and M3 adds about 3.9 fF (0.17 fF/um) and 0.9 kohm (0.04
+   kohm/um, the platform's RC settings). At SS that costs an ``INVx1`` driver about 20 ps (5.1 ps/fF in its
+   Liberty table at a 20 ps input slew), a ``BUFx2`` about 10 ps (2.6 ps/fF), and the wire's own delay is about
+   1.8 ps (half its RC product).
+
+Size
+   The block gets 97 clusters: 1,358 cells, 145.7 um2, 1.60% of release 1.2's 9,102.6 um2 of standard cells and
+   under the 2% allowed. Twelve clusters are within 20 um of a register-block flop, against the 4 wanted. The
+   spares are no function: the block's size figures are those of the function cells, and the project's cell
+   counts and SLVT share report unused spares on lines of their own.
+
+The spare stage (``make spares-layout``) places the clusters, routes only the tie nets while every start net keeps
+its wiring, fills the gaps again and times every start pin at every scene, on release 1.2's parasitics and on the
+new extraction. A pin that loses more than 1 ps of setup or hold slack is charged to the cluster nearest its
+cell, which moves 4 um (east, west, north, then south, and further on the fifth move) before the stage runs
+again. The run record Release 1.3 gives the rounds.
+
+An unused spare is told by its state, never by its name: a flop whose clock pin is driven by a tie cell and whose
+outputs are open is an unused spare, and any other scan flop, whatever its name, must be on a chain. The chain
+check and scan shift fail otherwise, so a fix that wires in a spare flop and leaves it off the chains fails them.
+The chains hold 639 or 640 flops and the chain check allows one flop of spread, so a fix puts a new register on
+one of the three 639-flop chains, or first moves a flop of its clock leaf onto one of them, as release 1.2 did.
+
 Power grid
 ----------
 
