@@ -210,3 +210,14 @@ text = (text[:count.start()] + f"\nNETS {int(count.group(1)) + 1} ;\n"
         + f"    - {spare_net} ( {spare} QN ) ( {def_load} {load_pin} ) + USE SIGNAL ;\n" + text[count.end():])
 open(os.path.join(pnr_out, "labasa_pnc_spare.def"), "w").write(text)
 print(f"pnr/labasa_pnc_spare.def: {load_name} {load_pin} from {spare} QN")
+
+# Spared layout: one start cell moved one site east, for the spare stage's
+# cell and wiring comparison
+text = open(spare_def).read()
+placed = re.search(rf"^(\s*- {re.escape(def_load)} \S+ .*?\+ PLACED \( )(-?\d+) (-?\d+)( \))", text, re.M)
+if not placed:
+    fail(f"no placed cell {load_name} in {spare_def}")
+moved = f"{placed.group(1)}{int(placed.group(2)) + 54} {placed.group(3)}{placed.group(4)}"
+text = text[:placed.start()] + moved + text[placed.end():]
+open(os.path.join(pnr_out, "labasa_pnc_moved.def"), "w").write(text)
+print(f"pnr/labasa_pnc_moved.def: {load_name} one site east")

@@ -347,7 +347,7 @@ Release 1.3 adds spare cells to the base layers of release 1.2 and changes nothi
 cannot see it: every register, its reset value and its timing are release 1.2's, and ID stays 0x504E4302, because
 ID names the function and the function is unchanged. The pins, the outline, the power grid and bumps, the clock
 tree, the scan chains and the constraints of both modes are release 1.2's, and the LEF is the same apart from its
-header. The netlist gains 1,358 cells that drive nothing (``spare_*``), which the modem's equivalence, flat timing
+header and the order of its pins. The netlist gains 1,358 cells that drive nothing (``spare_*``), which the modem's equivalence, flat timing
 and DFT flows should expect: the spare flops have their clock pins on a tie-low net, so they are no clock sinks and
 no scan cells, and every spare output is open.
 

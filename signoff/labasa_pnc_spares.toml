@@ -74,7 +74,8 @@ except = ["spare_*"]
 reason = "the spare cells and their tie cells are new in the base layers, join no function and take no clock (logic, placement, clock_tree); sign-off leaves fill out of these comparisons"
 
 # The stage's own bars: no start cell moves, changes size or goes, and it
-# adds at most twice the 1,358 planned spare and tie cells
+# adds at most twice the 1,358 planned spare and tie cells (sign-off leaves
+# fill out of the cell counts)
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -91,6 +92,8 @@ max = 0
 figure = "cells_added"
 max = 2716
 
+# Sign-off counts a new net as rerouted, so the bound is the 194 tie nets (two
+# a cluster); flow/spare_wires.py checks that no start net's wiring changed
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 194
