@@ -123,7 +123,7 @@ for folder in args.drc:
         draw.add(cell)
         checked.setdefault(cell, []).append(folder)
     hits = sorted(cell for cell in draw if cell in patched)
-    lines.append(f"{folder}: {len(draw)} windows, {len(hits)} of them with patched wires or cells: "
+    lines.append(f"{folder}: {len(draw)} windows, {len(hits)} of them with changed wires or new cells: "
                  + " ".join(f"({x},{y})" for x, y in hits))
 
 unchecked = sorted(cell for cell in patched if cell not in checked)
@@ -132,7 +132,7 @@ with open(args.out, "w") as out:
               f"{len(new_cells)} new cells\n")
     out.write(f"# Windows as (column, row) from the die's lower left, {columns} x {rows} on the die, "
               f"{step_x / units:.3f} x {step_y / units:.3f} um each\n")
-    out.write(f"{len(patched)} windows hold patched wires or cells\n")
+    out.write(f"{len(patched)} windows hold changed wires or new cells\n")
     for line in lines:
         out.write(line + "\n")
     out.write(f"{len(patched) - len(unchecked)} of them checked by these draws, {len(unchecked)} unchecked: "

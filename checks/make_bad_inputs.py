@@ -221,3 +221,59 @@ moved = f"{placed.group(1)}{int(placed.group(2)) + 54} {placed.group(3)}{placed.
 text = text[:placed.start()] + moved + text[placed.end():]
 open(os.path.join(pnr_out, "labasa_pnc_moved.def"), "w").write(text)
 print(f"pnr/labasa_pnc_moved.def: {load_name} one site east")
+
+# Spared netlist, a good input: one spare flop joined by metal to a chain of
+# the shortest length, between two flops linked directly, on the first flop's
+# clock and scan enable. The chain check must still pass.
+text = open(spare_netlist).read()
+statements = {}
+driver_of = {}
+for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+    master, name, body = match.groups()
+    pins = dict(re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", body))
+    statements[name] = (master, pins)
+    for pin, net in pins.items():
+        if pin in ("Y", "QN", "H", "L") and net:
+            driver_of[net] = (name, pin)
+chains = []
+for chain in range(16):
+    net = f"scan_out[{chain}]"
+    flops = []
+    while net in driver_of:
+        name, pin = driver_of[net]
+        master, pins = statements[name]
+        if master.startswith("SDFH"):
+            flops.append(name)
+            net = pins.get("SI", "")
+        else:
+            net = pins.get("A", "")
+    chains.append(list(reversed(flops)))
+shortest = min(len(flops) for flops in chains)
+pair = None
+for flops in chains:
+    if len(flops) != shortest:
+        continue
+    for first, second in zip(flops, flops[1:]):
+        if statements[second][1].get("SI") == statements[first][1].get("QN"):
+            pair = (first, second)
+            break
+    if pair:
+        break
+if not pair:
+    fail("no directly linked pair of flops on a shortest chain")
+first, second = pair
+link = statements[first][1]["QN"]
+joined = f"{spare}_chain"
+statement = instance_statement(text, spare)
+changed = statement
+for pin, net in (("SI", link), ("CLK", statements[first][1]["CLK"]), ("SE", statements[first][1]["SE"])):
+    changed = re.sub(rf"\.{pin}\(\s*[^()]*?\s*\)", f".{pin}({net})", changed)
+changed = re.sub(r"\.QN\(\s*\)", f".QN({joined})", changed) if ".QN(" in changed else \
+    changed.replace("(", f"(.QN({joined}), ", 1)
+text = replace_once(text, statement, changed, "spare netlist")
+statement = instance_statement(text, second)
+text = replace_once(text, statement, statement.replace(f".SI({link})", f".SI({joined})"), "spare netlist")
+first_wire = re.search(r"^\s*wire\s", text, re.M).start()
+text = text[:first_wire] + f" wire {joined};\n" + text[first_wire:]
+open(os.path.join(args.out, "netlist_spare_chained.v"), "w").write(text)
+print(f"netlist_spare_chained.v (good): {spare} between {first} and {second} on a chain of {shortest} flops")

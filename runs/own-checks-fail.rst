@@ -233,3 +233,44 @@ The ECO stage itself stops on a start cell moved or resized, an endpoint under i
 violation, and chains that differ by more than one flop or end off ``clk``. These guards were not run on a bad
 input, apart from the stop when no chain can take a new flop, which ended the stage's first runs before it moved
 a ``clk`` flop off chain 5.
+
+Release 1.3
+-----------
+
+The chain tracer behind scan shift, the chain part of the floorplan check and the SLVT share now tell an unused
+spare flop by its state: its clock pin on a tie cell's net and its outputs open. ``checks/make_bad_inputs.py``
+with ``--pnr build/spares/pnr --views build/spares/views --out build/negative_spares`` writes three inputs from
+the release 1.3 layout. Two are bad: ``netlist_spare.v`` and ``pnr/labasa_pnc_spare.def``, in which
+``spare_0_flop``'s QN drives the D of ``u_fft.u_bin_out.beat_count[1]`` while its clock stays tied and it stays
+off every chain, and ``pnr/labasa_pnc_moved.def``, with that register moved one site east. One is good:
+``netlist_spare_chained.v``, with ``spare_0_flop`` joined to a 639-flop chain between two of its flops, on the
+first one's clock and scan enable, as a metal-only fix would join it. On release 1.3's own files every check
+passed (run record Release 1.3).
+
+.. code-block:: text
+
+   $ python3 checks/scan_chains.py --netlist build/negative_spares/netlist_spare.v --out /tmp/x.txt
+   FAIL  1 scan flops are in no chain and not unused spares: spare_0_flop
+   $ make scan-shift CHECK_NETLIST=build/negative_spares/netlist_spare.v CHECKS_DIR=build/negative_spares/shift
+   FAIL  1 scan flops are in no chain and not unused spares: spare_0_flop
+   make: *** [checks/checks.mk:21: scan-chains] Error 1
+   $ CHECK_FLOORPLAN_DEF=build/negative_spares/pnr/labasa_pnc_spare.def PNR_RESULTS=build/spares/pnr \
+       openroad -no_init -no_splash -exit checks/check_floorplan.tcl
+   FAIL  scan chains: 1 scan flops in no chain and not unused spares: spare_0_flop
+   7 passed, 1 failed
+   $ python3 flow/spare_wires.py --start-def build/eco/pnr/labasa_pnc.def \
+       --def build/negative_spares/pnr/labasa_pnc_moved.def --out build/negative_spares/wires_moved.rpt
+   start cells changed  1 (master, place or orientation; fill aside)
+   FAIL  0 start nets rerouted, 0 removed, 0 start cells other than fill removed, 1 changed, 0 new cells neither spare nor fill
+   $ make scan-shift CHECK_NETLIST=build/negative_spares/netlist_spare_chained.v CHECKS_DIR=build/negative_spares/shift_chained
+   10238 of 10238 scan flops in 16 chains
+   96 unused spare flops outside them, clock tied off and outputs open
+   16 passed, 0 failed
+   SCAN PASS
+
+The SLVT share's limit was seen to fail on a spared netlist with ``MAX_SLVT_PERCENT=3`` (3.83% of function cells).
+``make compare-models`` failed on copies of release 1.2's models with one value moved 5 ps, with an arc removed,
+and with one of the 16 tables whose load index moved shifted 5 ps; it passed, and listed, a copy with a value
+moved 2 ps, and passed release 1.2's models against themselves. The spare stage stops when a cluster has no free
+site, when the router leaves a violation or a tie net unrouted, when a start pin has no timing, and when clusters
+still cost slack after its last round. Only that last stop was seen, when the limit was six rounds.
