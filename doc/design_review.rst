@@ -10,7 +10,9 @@ before the closure run. M1 to M3 answer the three mutants that survive sign-off'
 or a proof, for release 1.1. E1 to E5 come from the plan of the release 1.2 change (DROPS cleared by a write, a new
 ID), made as an ECO on the routed release 1.1 block, and E6 to E17 from a review of that change that worked from
 the requirements, the interface specification and the change alone. The run record Release 1.2 gives the runs
-that the E rows name. Each serious finding has a test or a run that covers it. Bench runs are named by their
+that the E rows name. P1 to P5 come from a review of the release 1.3 change (spare cells in the base layers of
+the routed release 1.2 block) made before the work, and P6 to P11 from a review of the plan's spare section and
+the stage, worked from the requirements, the plan and the trial run. The run record Release 1.3 gives their runs. Each serious finding has a test or a run that covers it. Bench runs are named by their
 ``+test=`` argument. All twelve pass in Verilator, through sign-off's bench check, and in the four-state simulator
 (``make sim-bench``). Sign-off's coverage check passes its 90% bars on lines and branches, and its mutant check
 passes with 27 of 30 mutants caught (20 of 20 in the control logic). The four-state reset-only simulation, the scan
@@ -532,3 +534,94 @@ says what has run and what has not.
        off release 1.1, then builds release 1.2 and runs the own checks on it (``make eco-checks``).
      - ``make signoff``.
      - See the run record Release 1.2.
+   * - P1
+     - A ``[frozen]`` start given as release 1.2's final ``.odb`` cannot be read by sign-off, whose database
+       reader refuses the layout tool's newer revision, so ``frozen`` and the goals on its figures fail.
+     - Serious
+     - The start is release 1.2's final DEF, written with that database.
+     - Sign-off ``frozen`` and ``goals`` on ``signoff/labasa_pnc_spares.toml``.
+     - Pass: frozen 8 of 8, goals 9 of 9 (run record Release 1.3).
+   * - P2
+     - Spares in the register block fall in windows that sign-off's weighted DRC draw almost never reaches
+       (release 1.2's six never-drawn windows lie at x 48.7 to 87.6 um, y 0 to 47.8 um), and draws aimed at
+       windows with the most new wires add nothing there.
+     - Medium
+     - Further draws are chosen by how many unchecked windows with new cells or wires they add, from the window
+       lists of many seeds read before their decks run. Spares are not moved for the sample.
+     - ``checks/drc_windows.py`` and the DRC draws of the run record.
+     - See the run record's window table; unchecked windows are listed there and in the README.
+   * - P3
+     - The router moves untouched neighbours and clock trunks, and hold had 0.2 ps left above the stage's 7.2 ps
+       margin at three scenes, with no repair allowed.
+     - Serious
+     - Every start net is held as special wiring in a scratch session from the DEF while only the tie nets are
+       routed, and their wiring is spliced back. Sign-off counts the 194 new tie nets as rerouted, so the goal
+       bounds ``nets_rerouted`` at 194, and ``flow/spare_wires.py`` fails on any start net whose wiring changed.
+     - Goals, ``make spares-wires``, the stage's timing before and after at every scene.
+     - Pass: 0 of 64,464 start nets rerouted, worst slack within 0.06 ps at every scene.
+   * - P4
+     - Spares exempted by name would hide a used spare flop left off every chain by the next fix.
+     - Serious
+     - An unused spare is told by its state (clock pin on a tie cell's net, outputs open); every other scan flop
+       must be on a chain.
+     - ``make scan-shift`` and the chain check of ``make check-floorplan-final`` on a bad input whose spare flop
+       drives a register's D off the chains.
+     - Pass on release 1.3; both fail on the bad input (run record, own checks on bad inputs).
+   * - P5
+     - Spare flops built from a plain flop, an AO22 select and an inverter take 0.467 um2 against 0.3645 um2 for
+       the block's scan flop cell, 28% more under the 2% cap, and stop both chain tracers when used.
+     - Medium
+     - Spare flops are the block's scan flop cell (``SDFHx1``) with D, SI, SE and CLK tied low.
+     - The stage's report of cells by kind, the chain check on a used spare.
+     - Pass: 97 ``SDFHx1_ASAP7_75t_L`` spares.
+   * - P6
+     - Counted as release 1.2 counted them, refilled fill cells that take the names of removed ones would read as
+       removed or resized start cells and break goals of 0.
+     - Medium
+     - Sign-off leaves fill out of ``frozen`` and its figures (a first table that listed the removed fill failed
+       for naming no change), so the goals stay at 0. ``flow/spare_wires.py`` checks that only fill goes and that
+       every new cell is a spare, a tie cell or fill.
+     - Sign-off ``frozen`` and ``goals``; ``make spares-wires``, which fails on a DEF with one start cell moved a
+       site.
+     - Pass: cells added 1,358, removed 0, resized 0, moved 0.
+   * - P7
+     - The stage compared only the pins of cells within 1 um of a spare, and tie wiring runs over 273 more start
+       cells whose paths were never timed.
+     - Medium
+     - Every start pin (244,652) is timed before and after at every scene; a pin that loses more than 1 ps is
+       charged to its nearest cluster, which moves.
+     - ``make spares-layout`` (rounds in its log).
+     - Pass: seven rounds, then no pin loses more than 1.00 ps.
+   * - P8
+     - The plan's hand mapping of release 1.2 assumed that the ID's two bits move between tie nets by metal and
+       that 2 buffers drive 32 reset pins; synthesis folded the ID into the read data logic, and the reset net is
+       shared with ``symbol_count``.
+     - Medium
+     - The mapping counts 2 gates for the ID and the reset pins taken off the shared net: 15 gates and 2 flops,
+       twice that within reach wanted. The mapping was not tried on the netlist and is an estimate.
+     - The plan's count against the clusters within 20 um of the register block.
+     - Open as an estimate: 12 clusters (144 gates, 12 flops) within 20 um, against 30 gates and 4 flops wanted.
+   * - P9
+     - A fix that puts a spare flop on one of the 13 chains of 640 gives 641 against 639, which the chain check's
+       one-flop spread fails.
+     - Minor
+     - The plan and integration notes say that a new register goes on one of the three 639-flop chains, or a
+       flop of its leaf moves onto one first, as release 1.2 did.
+     - ``make scan-shift`` on ``netlist_spare_chained.v`` from ``checks/make_bad_inputs.py``: a spare flop joined
+       by metal to a 639-flop chain.
+     - Pass (16 chains of 639 or 640, SCAN PASS). The DEF form of the chain check was not run on it, and no real
+       fix has been made with a spare.
+   * - P10
+     - A generated ``[frozen]`` table that lists removed fill moves with every round of cluster moves and falls
+       out of step with the committed copy.
+     - Minor
+     - The table names only ``spare_*`` and stands in the configuration itself.
+     - Sign-off ``frozen``.
+     - Pass.
+   * - P11
+     - A tie wire beside the net of ``m_axis_tvalid`` moved the first load point of its model tables by 0.04 fF,
+       so an exact comparison of the models fails on index points while no delay moved by 1 ps.
+     - Minor
+     - ``make compare-models`` reads such a table at the earlier release's points and lists it.
+     - ``make compare-models`` on release 1.2 and 1.3 views, and on a copy with one of those tables moved 5 ps.
+     - Pass: largest difference 0.77 ps (SS), 16 tables with moved index points; the 5 ps copy fails.

@@ -31,9 +31,11 @@ Release 1.2 function ECO    8a8de61   ECO          +41.0 f 0       +7.4 f -     
 Release 1.2, whole sign-off 8a8de61   sign-off     +45.3   0       +4.3   -          0     9,103        release-1.2.rst
 Both releases, clean        255bc1c   sign-off     +45.3   0       +4.3   -          0     9,103        release-1.2.rst
 DRC of release 1.2, 8 seeds 255bc1c   sign-off     -       -       -      -          0     -            release-1.2.rst
+Spare stage, 7 rounds       52a2c89   spares       +41.0 f 0       +7.4 f -          0     9,248        release-1.3.rst
+Release 1.3 trial sign-off  52a2c89   sign-off     +45.3   0       +4.3   -          0     9,248        release-1.3.rst
 =========================== ========= ============ ======= ======= ====== ========== ===== ============ ==========================
 
 \* synthesis's own layout estimate of the miss, worst clock. Area is standard cells without the macros. The
 hold trials ran on uncommitted changes to 095efc7 (``+``), whose flow commit c23f5b1 holds, that of trial 5 aside; "timing only" is
 sign-off's slack, clocks and electrical groups on the trial's layout, and ``f`` marks the flow's own timing where
-sign-off did not run.
+sign-off did not run. From release 1.3 on the area includes the 145.7 um2 of spare and tie cells.
