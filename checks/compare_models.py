@@ -147,16 +147,22 @@ def same_index(first, second):
     return all(abs(a - b) <= 1e-6 * max(1.0, abs(a), abs(b)) for a, b in zip(first, second))
 
 
+def own_shape(table):
+    """Rows and columns that a table's index lengths call for."""
+    if not table.variables:
+        return [1]
+    if len(table.variables) == 1:
+        return [len(table.indices[0])]
+    return [len(table.indices[1])] * len(table.indices[0])
+
+
 def shape_fault(before, after):
     if before.variables != after.variables:
         return f"variables {','.join(before.variables) or 'scalar'} before, {','.join(after.variables) or 'scalar'} after"
-    for number, (first, second) in enumerate(zip(before.indices, after.indices), start=1):
-        if len(first) != len(second):
-            return f"index_{number} of {len(first)} points before, {len(second)} after"
-    before_shape = [len(row) for row in before.values]
-    after_shape = [len(row) for row in after.values]
-    if before_shape != after_shape:
-        return f"values {len(before_shape)}x{max(before_shape)} before, {len(after_shape)}x{max(after_shape)} after"
+    for name, table in (("before", before), ("after", after)):
+        shape = [len(row) for row in table.values]
+        if shape != own_shape(table) and not (len(table.variables) == 1 and shape == [1] * len(table.indices[0])):
+            return f"values of {len(shape)}x{max(shape)} {name} against its index"
     return None
 
 
@@ -164,6 +170,10 @@ def index_moves(before, after):
     """Index points that differ, as text, or an empty list."""
     moves = []
     for number, (first, second) in enumerate(zip(before.indices, after.indices), start=1):
+        if len(first) != len(second):
+            moves.append(f"index_{number} of {len(first)} points ({','.join(f'{a:g}' for a in first)}) before, "
+                         f"{len(second)} ({','.join(f'{b:g}' for b in second)}) after")
+            continue
         for point, (a, b) in enumerate(zip(first, second)):
             if not same_index([a], [b]):
                 moves.append(f"index_{number} point {point} {a:g} to {b:g}")
@@ -195,6 +205,15 @@ def value_at(table, row_point, column_point):
     lower = table.values[rows[0]][columns[0]] + column_fraction * (table.values[rows[0]][columns[1]] - table.values[rows[0]][columns[0]])
     upper = table.values[rows[1]][columns[0]] + column_fraction * (table.values[rows[1]][columns[1]] - table.values[rows[1]][columns[0]])
     return lower + row_fraction * (upper - lower)
+
+
+def table_point(table, row, column):
+    """Slew and load of one value of a table."""
+    if not table.variables:
+        return 0.0, 0.0
+    if len(table.variables) == 1:
+        return (table.indices[0][row] if len(table.values) > 1 else table.indices[0][column]), 0.0
+    return table.indices[0][row], table.indices[1][column]
 
 
 def location(table, row, column):
@@ -267,8 +286,9 @@ def main():
         if fault:
             results[key] = (fault, None)
             continue
-        # Where an index point moved (a pin's own load is the first point of
-        # its load index), the new table is read at the old points
+        # Where an index point moved or the writer chose other points (a
+        # pin's own load is the first point of its load index), each table is
+        # read at the other's points, as a timer interpolates
         moves = index_moves(old, new)
         if moves:
             interpolated[key] = moves
@@ -276,16 +296,17 @@ def main():
         for row, old_row in enumerate(old.values):
             for column, old_value in enumerate(old_row):
                 if moves:
-                    row_point = old.indices[0][row] if old.variables else 0.0
-                    column_point = old.indices[1][column] if len(old.variables) == 2 else 0.0
-                    if len(old.variables) == 1 and len(old.values) > 1:
-                        row_point = old.indices[0][row]
-                    elif len(old.variables) == 1:
-                        row_point = old.indices[0][column]
-                    new_value = value_at(new, row_point, column_point)
+                    new_value = value_at(new, *table_point(old, row, column))
                 else:
                     new_value = new.values[row][column]
                 moved.append((round(new_value - old_value, 6), row, column, old_value, new_value))
+        if moves:
+            for row, new_row in enumerate(new.values):
+                for column, new_value in enumerate(new_row):
+                    old_value = value_at(old, *table_point(new, row, column))
+                    near_row = min(row, len(old.values) - 1)
+                    near_column = min(column, len(old.values[near_row]) - 1)
+                    moved.append((round(new_value - old_value, 6), near_row, near_column, old_value, new_value))
         results[key] = (None, moved)
 
     compared = [moved for fault, moved in results.values() if moved is not None]
@@ -359,7 +380,7 @@ def main():
                 stream.write(line + "\n")
 
     if interpolated:
-        print(f"tables whose index points moved, read at the earlier points:")
+        print(f"tables whose index points moved, each read at the other's points:")
         for key, moves in sorted(interpolated.items()):
             print(f"  {' '.join(key)}: {'; '.join(moves)}")
 
