@@ -118,6 +118,11 @@ ECO_CHECKS := scan-shift reset-x vt-mix check-floorplan-final check-clock-tree c
   check-pin-table check-power-sources views check-views check-timing-model
 
 eco-checks: $(ECO_PNR)/labasa_pnc.gds $(ECO_SRC)/applied
+	# The views are made below with the layout taken as built, so views older
+	# than the layout are removed first
+	if [ -d $(ECO_BUILD)/views ] && [ -n "$$(find $(ECO_BUILD)/views -maxdepth 1 -type f ! -newer $(ECO_PNR)/final.odb)" ]; then \
+	  rm -rf $(ECO_BUILD)/views; \
+	fi
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) PNR_RESULTS=$(ECO_PNR) CHECKS_DIR=$(ECO_BUILD)/checks \
 	  VIEWS_DIR=$(ECO_BUILD)/views RESET_X_RTL=$(ECO_SRC)/rtl -o $(ECO_PNR)/final.odb -o $(ECO_PNR)/labasa_pnc.gds \
 	  $(ECO_CHECKS)

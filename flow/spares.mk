@@ -60,6 +60,11 @@ SPARE_CHECKS := scan-shift reset-x vt-mix check-floorplan-final check-clock-tree
   check-pin-table check-power-sources views check-views check-timing-model
 
 spares-checks: $(SPARE_PNR)/labasa_pnc.gds $(ECO_SRC)/applied
+	# The views are made below with the layout taken as built, so views older
+	# than the layout are removed first
+	if [ -d $(SPARE_BUILD)/views ] && [ -n "$$(find $(SPARE_BUILD)/views -maxdepth 1 -type f ! -newer $(SPARE_PNR)/final.odb)" ]; then \
+	  rm -rf $(SPARE_BUILD)/views; \
+	fi
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) PNR_RESULTS=$(SPARE_PNR) CHECKS_DIR=$(SPARE_BUILD)/checks \
 	  VIEWS_DIR=$(SPARE_BUILD)/views RESET_X_RTL=$(ECO_SRC)/rtl -o $(SPARE_PNR)/final.odb -o $(SPARE_PNR)/labasa_pnc.gds \
 	  $(SPARE_CHECKS)
