@@ -130,27 +130,101 @@ change".
 Own checks and the timing models
 --------------------------------
 
-``make spares-checks`` on the trial layout passed every check: scan shift through the 16 chains (the chain
-tracer reports 97 unused spare flops, clock tied off and outputs open), reset-x on the patched RTL, the SLVT share
-(3.83% of function cells; 3.74% with the 1,358 spares counted, which are all LVT), the floorplan and chain checks
-on the final DEF, the clock tree (clk insertion mean 258.2 ps and latest 294.3 ps, ``lite_clk`` latest 298.6 ps,
-skew 42.3 ps, all as release 1.2), no shape above M7, the pin table and the power sources, the views and their
-check, and the SS, TT and FF timing models against flat timing (1,742 figures each within 3 ps). The LEF holds the
-same lines as release 1.2's in another order of pins.
+``make spares-checks`` on the trial layout passed scan shift through the 16 chains (the chain tracer reports 97
+unused spare flops, clock tied off and outputs open), reset-x on the patched RTL, the SLVT share (3.83% of
+function cells; 3.74% with the 1,358 spares counted, which are all LVT), the floorplan and chain checks on the
+final DEF, the clock tree (clk insertion mean 258.2 ps and latest 294.3 ps, ``lite_clk`` latest 298.6 ps, skew
+42.3 ps, all as release 1.2), no shape above M7, the pin table and the power sources. Its views, their check and
+the model checks, though, ran on views of an earlier trial layout: the check target takes the layout as built
+(make's ``-o``), so make never saw the views as older than the stage's new layout. Both check targets now remove
+views older than the layout first (commit 087900b). The view figures below come from the clean rebuild, whose
+views are the only ones it has.
 
-``make compare-models`` then compared release 1.3's models with release 1.2's arc by arc:
+On the clean rebuild, ``make compare-models`` first failed: from the same layout, the model writer gave one
+``scan_out`` clock arc of release 1.3's SS model five slew points where release 1.2's had six:
 
 .. code-block:: text
 
-   PASS ... slow.lib ...: 2354 tables and 98261 values compared, largest difference +0.77 ps on s_axis_tdata[28]
-        fe_clk setup_rising rise_constraint, 0 tables over 1 ps, 0 over 3 ps, 0 arcs missing, 0 new,
-        16 tables with moved index points
+   scan_out 16 clk rising_edge - early cell_fall +0.07 scan_out[5] (0,3) at 0/11.52  FAIL, index_1 of 6 points before, 5 after
+   FAIL timing model build/spares/views/labasa_pnc_slow.lib against build/eco/views/labasa_pnc_slow.lib: ...
+        1 shape mismatches, 16 tables with moved index points
+
+The comparison now reads a table whose index points moved, or whose writer chose other points, at the other
+model's points, as a timer interpolates, and lists it (commit 169e12f). On the clean rebuild's views:
+
+.. code-block:: text
+
+   scan_out[14] clk rising_edge - early cell_fall: index_1 of 6 points (0,20,40,80,160,318.585) before,
+        5 (0,40,80,160,318.585) after
+   PASS ... slow.lib ...: 2354 tables and 98599 values compared, largest difference +0.77 ps on s_axis_tdata[28]
+        fe_clk setup_rising rise_constraint, 0 tables over 1 ps, 0 over 3 ps, 0 arcs missing, 0 new
    PASS ... typical.lib ...: largest difference +0.55 ps on the same arc
    PASS ... fast.lib ...: largest difference +0.43 ps on the same arc
 
 No value moved by more than 1 ps, so no difference needs an explanation under the 1 ps listing rule. Which tie
-wire moves the largest one, on the setup constraint of ``s_axis_tdata[28]``, was not traced. The 16 tables with moved index
-points are the output arcs of ``m_axis_tvalid``, whose net gained 0.04 fF from a tie wire, so the first point of
-its load index moved from 0.9206 to 0.9638 fF. The comparison reads those tables at release 1.2's points, as a
-timer interpolates; at first it failed them as index mismatches, and a copy with one of them moved 5 ps still
-fails.
+wire moves the largest one, on the setup constraint of ``s_axis_tdata[28]``, was not traced. The 16 tables whose
+load index moved are the output arcs of ``m_axis_tvalid``, whose net gained 0.04 fF from a tie wire, so the first
+point of its load index moved from 0.9206 to 0.9638 fF. A copy with one of them moved 5 ps still fails. The
+models matched flat timing at SS, TT and FF (1,742 figures each within 3 ps), and the views' check passed.
+
+DRC windows
+-----------
+
+``checks/drc_windows.py`` compared release 1.3's final DEF with release 1.2's: the 194 tie nets and the 1,358 new
+cells lie in 139 of the die's 532 windows (28 by 19, 9.735 x 9.564 um). Sign-off's own draw of 107 windows holds
+55 of them. To choose further draws, the window files of seeds 1 to 34 were written by starting the DRC check
+alone with each seed and stopping it once its windows were cut, read, and deleted; each draw was then judged by
+how many windows with new cells or wires it adds to those already checked. The draws run, each with its own
+output folder (``signoff run signoff/labasa_pnc_spares.toml --only drc --seed N -j 4 --out
+build/signoff/spares_drc_seedN``), all passed with no violation (rule classes that stock blocks break aside, as in
+every run), in 14 to 16 minutes each on 4 threads beside other runs:
+
+=================================== ================ ================ ================
+Draw                                Windows with new New to the       Checked so far
+                                    cells or wires   draws above
+=================================== ================ ================ ================
+Release 1.3's sign-off (default)    55               55               55
+``--seed 2``                        63               33               88
+``--seed 22``                       59               21               109
+``--seed 27``                       63               8                117
+``--seed 31``                       59               5                122
+``--seed 26``                       51               3                125
+``--seed 4``                        57               3                128
+=================================== ================ ================ ================
+
+11 windows with new cells or wires stay unchecked: (0,0), (0,9), (3,18), (4,12), (4,18), (10,5), (17,2), (21,12),
+(21,13), (24,11) and (27,6), as (column, row) from the die's lower left. Ten of them are in the draws of seeds 6,
+7, 8, 9, 11, 12, 13, 14, 15, 16, 18, 19, 20, 21, 24, 25, 29, 30 or 32, which were not run for lack of time. (10,5),
+at x 97.4 to 107.1 um and y 47.8 to 57.4 um on the north edge of the register block, was in none of the 35 draws
+whose windows were read. ``build/spares/drc_windows.txt`` is written by
+
+.. code-block:: text
+
+   $PYTHON_EXE checks/drc_windows.py --start-def build/eco/pnr/labasa_pnc.def --def build/spares/pnr/labasa_pnc.def \
+       --drc build/signoff/labasa_pnc_spares/drc --drc build/signoff/spares_drc_seed2/drc ... --out build/spares/drc_windows.txt
+
+The draws ran on the trial layout, whose final DEF and netlist are byte for byte those of the clean rebuilds
+below.
+
+Clean rebuilds and sign-off
+---------------------------
+
+A clean clone of commit e4c5512, with ``build/`` empty, an empty ``HOME`` and the locked files beside it, ran
+``make signoff THREADS=8 PNR_THREADS=8 SIGNOFF_FLAGS=--record``. Release 1.1 and release 1.2 gave SIGNOFF PASS as
+before. The spare stage then took the same seven rounds and wrote a final DEF and netlist equal, byte for byte, to
+the trial's, and ``make spares-wires`` passed. ``make spares-checks`` stopped at ``compare-models`` on the scan
+arc above, 79 minutes into the run. After the fix (commit 169e12f), the same clone ran ``make signoff-release-1.3
+SIGNOFF_FLAGS=--record`` (6 threads, 31 minutes 30 seconds, beside the second clean rebuild below): every own
+check and the model comparison passed, and release 1.3's whole sign-off gave
+
+.. code-block:: text
+
+   figures: bench_symbol_cycles=4578 bench_latency_cycles=3734 synth_cells=52973 die_area_um2=49533
+            core_area_um2=47589 cell_area_um2=9248.2 wire_length_um=5.0274e+05 power_mw=136.31 period_ns=0.909
+            setup_slack_ns=0.045287 hold_slack_ns=0.004327 timed_endpoints=54767 exceptions=11
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       8 of 8 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        9 of 9 items passed
+   SIGNOFF PASS labasa_pnc_spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
