@@ -549,7 +549,8 @@ says what has run and what has not.
      - Further draws are chosen by how many unchecked windows with new cells or wires they add, from the window
        lists of many seeds read before their decks run. Spares are not moved for the sample.
      - ``checks/drc_windows.py`` and the DRC draws of the run record.
-     - See the run record's window table; unchecked windows are listed there and in the README.
+     - 130 of 139 windows with new cells or wires checked by eight draws, all clean; 9 listed unchecked, one of
+       them, (10,5) on the register block's north edge, in none of 35 draws read.
    * - P3
      - The router moves untouched neighbours and clock trunks, and hold had 0.2 ps left above the stage's 7.2 ps
        margin at three scenes, with no repair allowed.

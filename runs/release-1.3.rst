@@ -190,13 +190,14 @@ Release 1.3's sign-off (default)    55               55               55
 ``--seed 31``                       59               5                122
 ``--seed 26``                       51               3                125
 ``--seed 4``                        57               3                128
+``--seed 12``                       63               2                130
 =================================== ================ ================ ================
 
-11 windows with new cells or wires stay unchecked: (0,0), (0,9), (3,18), (4,12), (4,18), (10,5), (17,2), (21,12),
-(21,13), (24,11) and (27,6), as (column, row) from the die's lower left. Ten of them are in the draws of seeds 6,
-7, 8, 9, 11, 12, 13, 14, 15, 16, 18, 19, 20, 21, 24, 25, 29, 30 or 32, which were not run for lack of time. (10,5),
-at x 97.4 to 107.1 um and y 47.8 to 57.4 um on the north edge of the register block, was in none of the 35 draws
-whose windows were read. ``build/spares/drc_windows.txt`` is written by
+9 windows with new cells or wires stay unchecked: (0,0), (4,12), (4,18), (10,5), (17,2), (21,12), (21,13), (24,11)
+and (27,6), as (column, row) from the die's lower left. Eight of them are in the draws of seeds 6, 7, 8, 9, 11,
+13, 14, 15, 18, 19, 20, 21, 24, 25, 29, 30 or 32, which were not run for lack of time (seed 12 ran on 6 threads in
+10 minutes 40 seconds). (10,5), at x 97.4 to 107.1 um and y 47.8 to 57.4 um on the north edge of the register
+block, was in none of the 35 draws whose windows were read. ``build/spares/drc_windows.txt`` is written by
 
 .. code-block:: text
 
@@ -228,3 +229,24 @@ check and the model comparison passed, and release 1.3's whole sign-off gave
    PASS  drc          3 of 3 items passed
    PASS  goals        9 of 9 items passed
    SIGNOFF PASS labasa_pnc_spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/labasa_pnc_spares.toml --release`` on that build then gave SIGNOFF PASS with release = true,
+30 checks passed and every figure within 2% of the recorded ones, in 23 minutes 38 seconds on 8 threads beside
+the second clean rebuild:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS labasa_pnc_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A second clean clone, of commit 169e12f, ran the whole ``make signoff THREADS=8 PNR_THREADS=8
+SIGNOFF_FLAGS=--record`` without a stop: SIGNOFF PASS for release 1.1, release 1.2 and release 1.3 in turn, every
+own check passing on each, release 1.3's model comparison passing as above, and release 1.3's final DEF and
+netlist again equal to the trial's. It took 1 hour 43 minutes 44 seconds on 8 threads, with the first clone's
+release 1.3 sign-off, its release run, CI and a DRC draw beside it for most of that time. Its sign-off figures
+equal the first clone's and are those committed in ``runs/signoff.csv``; release 1.1's and 1.2's rows did not
+change. The three sign-offs ran one after another, since the whole run stayed under two hours.
+
+CI (``.ci/run``) on a clean clone of commit 6c8f7a4 with an empty ``HOME``, which now also runs the lock and
+design checks of release 1.3's configuration, passed in 10 minutes 35 seconds on 8 threads beside the second
+clean rebuild.

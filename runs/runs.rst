@@ -33,6 +33,9 @@ Both releases, clean        255bc1c   sign-off     +45.3   0       +4.3   -     
 DRC of release 1.2, 8 seeds 255bc1c   sign-off     -       -       -      -          0     -            release-1.2.rst
 Spare stage, 7 rounds       52a2c89   spares       +41.0 f 0       +7.4 f -          0     9,248        release-1.3.rst
 Release 1.3 trial sign-off  52a2c89   sign-off     +45.3   0       +4.3   -          0     9,248        release-1.3.rst
+Release 1.3, release bars   169e12f   sign-off     +45.3   0       +4.3   -          0     9,248        release-1.3.rst
+All three releases, clean   169e12f   sign-off     +45.3   0       +4.3   -          0     9,248        release-1.3.rst
+DRC of release 1.3, 7 seeds 52a2c89   sign-off     -       -       -      -          0     -            release-1.3.rst
 =========================== ========= ============ ======= ======= ====== ========== ===== ============ ==========================
 
 \* synthesis's own layout estimate of the miss, worst clock. Area is standard cells without the macros. The

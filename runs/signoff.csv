@@ -29,3 +29,18 @@ labasa_pnc_eco,setup_slack_ns,0.04529
 labasa_pnc_eco,synth_cells,52973
 labasa_pnc_eco,timed_endpoints,54767
 labasa_pnc_eco,wire_length_um,501801
+labasa_pnc_spares,bench_latency_cycles,3734
+labasa_pnc_spares,bench_symbol_cycles,4578
+labasa_pnc_spares,cell_area_um2,9248.24
+labasa_pnc_spares,core_area_um2,47588.8
+labasa_pnc_spares,die_area_um2,49532.7
+labasa_pnc_spares,excepted_endpoints,172
+labasa_pnc_spares,exceptions,11
+labasa_pnc_spares,hold_slack_ns,0.004327
+labasa_pnc_spares,max_delays_ns,6.795
+labasa_pnc_spares,period_ns,0.909
+labasa_pnc_spares,power_mw,136.315
+labasa_pnc_spares,setup_slack_ns,0.045287
+labasa_pnc_spares,synth_cells,52973
+labasa_pnc_spares,timed_endpoints,54767
+labasa_pnc_spares,wire_length_um,502739
