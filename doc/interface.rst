@@ -226,15 +226,17 @@ Registers
 
 Addresses are byte addresses on the 12-bit AXI4-Lite address. Unused bits read as 0. Release 1.2 differs from
 release 1.1 in two registers only: it reads a new ID, and a write to DROPS clears both counters (see Clearing
-DROPS). Everything else below holds for both releases.
+DROPS). Release 1.3 behaves as release 1.2. Release 1.4 keeps release 1.2's behaviour, reads a new ID again, and
+adds IDLE in IRQ_EN[0] (see Idle interrupt). Everything else below holds for all releases.
 
 =========== ============== ======== ============ ==================================================================
 Address     Name           Access   Reset        Contents
 =========== ============== ======== ============ ==================================================================
-0x000       ID             RO       0x504E4302   Block identifier (0x504E4301 in release 1.1)
+0x000       ID             RO       0x504E4303   Block identifier (0x504E4301 in release 1.1, 0x504E4302 in
+                                                 releases 1.2 and 1.3)
 0x004       CTRL           RW       0x0          Control
 0x008       STATUS         RO, W1C  0x0          Busy and sticky event flags
-0x00C       IRQ_EN         RW       0x0          Interrupt enables of STATUS[5:1]
+0x00C       IRQ_EN         RW       0x0          Interrupt enables of STATUS[5:1], and IDLE in release 1.4
 0x010       SCALE          RW       0x6AA        Right shift of each FFT pass
 0x014       N_CP           RW       144          Normal cyclic-prefix length
 0x018       N_CP_LONG      RW       272          Long cyclic-prefix length
@@ -253,6 +255,7 @@ STATUS     [2]     OVERFLOW     W1C    A symbol found no free store
 STATUS     [3]     FRAME_ERR    W1C    A symbol had an early, late or missing ``s_axis_tlast``
 STATUS     [4]     EST_ERR      W1C    An estimate or a symbol was discarded by the pairing
 STATUS     [5]     DONE         W1C    A symbol's last beat was sent
+IRQ_EN     [0]     IDLE         RW     Interrupt while the engine is stopped (release 1.4, reads 0 before)
 IRQ_EN     [5:1]   IRQ_EN       RW     Enable of each STATUS[5:1] flag onto ``irq``
 SCALE      [1:0]   S0           RW     Right shift of pass 0 (reset 2)
 SCALE      [3:2]   S1           RW     Right shift of pass 1 (reset 2)
@@ -271,7 +274,7 @@ TWIDDLE    [31:0]  ENTRY        RW     Twiddle entry r, I in [15:0] and Q in [31
 The STATUS flags are kept on ``clk`` and read as levels. Writing 1 to a flag clears it and writing 0 leaves it.
 An event of a single ``clk`` cycle sets its flag, which then holds until cleared, so none is lost between the two
 clocks. ``irq`` is high while any flag of STATUS[5:1] is set together with its enable in IRQ_EN, through one
-register on ``lite_clk``.
+register on ``lite_clk``. In release 1.4 that register is also set while IDLE is 1, ENABLE is 0 and BUSY is 0.
 
 Clearing DROPS
 ~~~~~~~~~~~~~~
@@ -309,6 +312,71 @@ reads 0x0000_0001.
   so a write to DROPS waits. Once accepted it clears as above the counts made since the release. A write
   accepted in the first cycle that the readies allow behaves in the same way.
 * ``fe_rst_n`` does not touch the counters or the clear, which acts as it does without the reset.
+
+Idle interrupt
+~~~~~~~~~~~~~~
+
+In release 1.4, IDLE (IRQ_EN[0]) gives software an interrupt once the engine has stopped, for instance to load a
+new twiddle table, which cannot be written while BUSY. The ``irq`` register is set while IDLE is 1, ENABLE is 0
+and BUSY is 0, in addition to the flag terms. IDLE is a level and not a flag. It does not appear in STATUS, a W1C
+write of STATUS leaves it alone, and the interrupt drops only when software clears IDLE or sets ENABLE. IDLE is
+written and read with IRQ_EN[5:1], so a write to IRQ_EN with any strobe other than 4'hF changes neither. In
+releases 1.1 to 1.3, IRQ_EN[0] reads 0 and a write to it has no effect.
+
+A table load goes as follows:
+
+#. Write CTRL with ENABLE = 0. Symbols already started still finish.
+#. Write IRQ_EN with IDLE = 1 and the flag enables that software wants.
+#. Take the interrupt. BUSY is now 0, and no symbol starts while ENABLE is 0.
+#. Load the twiddle table (see Twiddle window).
+#. Write IRQ_EN with IDLE = 0, which drops ``irq`` unless a flag holds it.
+#. Write CTRL with ENABLE = 1.
+
+IDLE may also stay 1 while symbols run, since ENABLE = 1 keeps its term low. ENABLE is part of the term because
+BUSY is low for one ``clk`` cycle between two transforms when the next symbol is ready, and a ``lite_clk``
+register would see that cycle or miss it depending on the phase. ENABLE = 1 keeps the interrupt away from that
+cycle in either phase.
+
+At each ``lite_clk`` edge the ``irq`` register takes IDLE, ENABLE and BUSY as they were before the edge. A
+register write takes effect at the edge that accepts it (its handshake edge), and BUSY changes at a ``clk``
+edge. The delays are therefore exact:
+
+================================================================= ==============================================
+Event, with the other two terms allowing the interrupt            ``irq``
+================================================================= ==============================================
+IRQ_EN written with IDLE = 1                                      Rises one ``lite_clk`` edge after the
+                                                                  handshake edge
+CTRL written with ENABLE = 0, the engine stopped                  Rises one ``lite_clk`` edge after the
+                                                                  handshake edge
+IRQ_EN written with IDLE = 0, or CTRL with ENABLE = 1             Falls one ``lite_clk`` edge after the
+                                                                  handshake edge
+BUSY falls at the end of the last pass                            Rises at the first ``lite_clk`` edge after the
+                                                                  ``clk`` edge at which BUSY falls. That is one
+                                                                  ``clk`` cycle later when BUSY falls between
+                                                                  two ``lite_clk`` edges, and two when it falls
+                                                                  at a ``lite_clk`` edge
+================================================================= ==============================================
+
+A read of STATUS returns BUSY as the ``irq`` register takes it at the edge that accepts the read. With IDLE = 1 and
+ENABLE = 0, ``irq`` thus rises at the first edge whose STATUS read returns BUSY = 0, and is still low after an edge
+whose read returns BUSY = 1.
+
+When a write and a BUSY fall come close together, ``irq`` rises at the first ``lite_clk`` edge after both the
+handshake edge and the ``clk`` edge at which BUSY falls. As an example, let an ENABLE clear be accepted at
+``lite_clk`` edge L while the last pass ends. If BUSY falls at L or before it, or at the ``clk`` edge just after
+L, ``irq`` rises at the next ``lite_clk`` edge L + 1. If BUSY falls at L + 1, ``irq`` rises at L + 2.
+
+The engine sees ENABLE through a ``clk`` register, so a symbol that is ready in time can still start as late as the
+``clk`` edge that follows the handshake edge L of an ENABLE clear. Its BUSY is then 1 at the next ``lite_clk`` edge
+L + 1 in both phases, and ``irq`` stays low until that symbol's last pass ends. A symbol that becomes ready later
+waits for ENABLE = 1, and ``irq`` rises at L + 1. BUSY cannot rise while ``irq`` is high from IDLE, because no
+symbol starts while ENABLE is 0, so only a write lowers it again.
+
+``rst_n`` clears IDLE with the other registers and holds ``irq`` low from the moment it falls (see Resets). There
+is no separate reset of the ``lite_clk`` domain. After the release ENABLE and BUSY are 0, so a write of IRQ_EN
+with IDLE = 1 raises ``irq`` one ``lite_clk`` edge after its handshake edge, also when it is the first access that
+the readies allow. A read of IRQ_EN accepted at that same edge returns 0. ``fe_rst_n`` does not reach IDLE, ENABLE
+or the ``irq`` register, and transforms under way go on through it, so ``irq`` keeps its level.
 
 Twiddle window
 ~~~~~~~~~~~~~~
@@ -450,6 +518,14 @@ Where requests meet
      - The drop is counted after the clear, and its field reads 1.
    * - A read of DROPS and a DROPS clear (release 1.2)
      - The read returns the counts at the edge that accepts it, as in Clearing DROPS.
+   * - A write of ENABLE or IRQ_EN and a BUSY fall close together, with IDLE in use (release 1.4)
+     - ``irq`` rises at the first ``lite_clk`` edge after both, as in Idle interrupt.
+   * - ENABLE cleared as a symbol becomes ready, with IDLE set (release 1.4)
+     - A symbol that the engine starts by the ``clk`` edge after the clear's handshake edge runs, and ``irq``
+       waits for its last pass. A later one waits for ENABLE, and ``irq`` rises one ``lite_clk`` edge after the
+       handshake edge.
+   * - A W1C write of STATUS while ``irq`` is high from IDLE (release 1.4)
+     - IDLE and ``irq`` are unchanged.
    * - A reset during any transfer
      - As in Resets. The transfer is lost and nothing is accepted until release.
 
