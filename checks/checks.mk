@@ -57,6 +57,7 @@ MODELS_AFTER ?=
 MODELS_COMPARE_DIR ?= $(CHECKS_DIR)/compare_models
 MODELS_LIST_PS ?= 1.0
 MODELS_MAX_PS ?= $(MODEL_CHECK_TOLERANCE)
+MODELS_TOUCHED ?=
 
 .PHONY: compare-models
 
@@ -68,7 +69,8 @@ compare-models: checks/compare_models.py checks/compare_timing_model.py
 	status=0; \
 	for corner in slow typical fast; do \
 	  $(PYTHON) checks/compare_models.py --before $(MODELS_BEFORE)/labasa_pnc_$$corner.lib --after $(MODELS_AFTER)/labasa_pnc_$$corner.lib \
-	    --list-ps $(MODELS_LIST_PS) --max-ps $(MODELS_MAX_PS) --details $(MODELS_COMPARE_DIR)/moved_$$corner.tsv \
+	    --list-ps $(MODELS_LIST_PS) --max-ps $(MODELS_MAX_PS) $(foreach pin,$(MODELS_TOUCHED),--touched '$(pin)') \
+	    --details $(MODELS_COMPARE_DIR)/moved_$$corner.tsv \
 	    > $(MODELS_COMPARE_DIR)/compare_$$corner.txt; result=$$?; \
 	  grep -E 'FAIL|listed|^  ' $(MODELS_COMPARE_DIR)/compare_$$corner.txt | grep -Ev '^(PASS|FAIL) timing model'; \
 	  tail -n 1 $(MODELS_COMPARE_DIR)/compare_$$corner.txt; \

@@ -2,6 +2,7 @@
 """Compare two hand-off timing models (Liberty) of the block table by table, in ps."""
 
 import argparse
+import fnmatch
 import math
 import re
 import sys
@@ -236,6 +237,9 @@ def main():
     parser.add_argument("--list-ps", type=float, required=True, help="list every table that moves by more than this")
     parser.add_argument("--max-ps", type=float, required=True, help="largest allowed difference")
     parser.add_argument("--details", help="every value moved by more than --list-ps, tab separated")
+    parser.add_argument("--touched", action="append", default=[],
+                        help="a pin pattern of arcs that the change is meant to move: listed with their change, "
+                             "not failed (may be given more than once)")
     options = parser.parse_args()
     if not 0 <= options.list_ps <= options.max_ps:
         parser.error("need 0 <= --list-ps <= --max-ps")
@@ -317,6 +321,9 @@ def main():
     def worst(moved):
         return max(moved, key=lambda point: abs(point[0]))
 
+    def touched(pin, keys):
+        return any(key[0] == pattern or fnmatch.fnmatchcase(key[0], pattern) for key in keys for pattern in options.touched)
+
     # One row per port, folding bus bits, with the worst bit named
     rows = defaultdict(list)
     for key in results:
@@ -325,6 +332,7 @@ def main():
           f"{'diff ps':>8}  {'where':<44} result")
     over_list = 0
     over_max = 0
+    over_touched = 0
     for row_key, keys in sorted(rows.items()):
         pin, related, kind, sense, group, table = row_key
         measured = [(worst(results[key][1]), key[0]) for key in keys if results[key][1]]
@@ -341,6 +349,8 @@ def main():
             difference_text = "0.00" if measured else "-"
         if bad:
             result = f"FAIL, {bad[0]}" + (f" ({len(bad)} bits)" if len(bad) > 1 else "")
+        elif abs(difference) > options.max_ps and touched(pin, keys):
+            result = f"touched, over {options.max_ps:g} ps"
         elif abs(difference) > options.max_ps:
             result = f"FAIL, over {options.max_ps:g} ps"
         elif abs(difference) > options.list_ps:
@@ -361,10 +371,12 @@ def main():
             continue
         over_list += 1
         point = worst(moved)
-        over_max += abs(point[0]) > options.max_ps
+        meant = touched(key[0], [key])
+        over_touched += meant and abs(point[0]) > options.max_ps
+        over_max += not meant and abs(point[0]) > options.max_ps
         listed.append(f"{' '.join(key)}: {len(over)} of {len(moved)} values over {options.list_ps:g} ps, "
                       f"largest {point[0]:+.2f} ps {location(before.tables[key], point[1], point[2])} "
-                      f"({point[3]:.2f} to {point[4]:.2f} ps)")
+                      f"({point[3]:.2f} to {point[4]:.2f} ps)" + (", touched by the change" if meant else ""))
         for difference, row, column, old_value, new_value in over:
             details.append("\t".join(key) + f"\t{row}\t{column}\t{old_value:.4f}\t{new_value:.4f}\t{difference:+.4f}")
     failed += bool(over_max)
@@ -392,7 +404,8 @@ def main():
         failed += 1
     verdict = "PASS" if not failed else "FAIL"
     print(f"{verdict} timing model {options.after} against {options.before}: {len(compared)} tables and {value_count} values compared, "
-          f"largest difference {largest_text}, {over_list} tables over {options.list_ps:g} ps, {over_max} over {options.max_ps:g} ps, "
+          f"largest difference {largest_text}, {over_list} tables over {options.list_ps:g} ps, {over_max} over {options.max_ps:g} ps"
+          + (f" and {over_touched} more on touched arcs" if options.touched else "") + ", "
           f"{len(missing_arcs)} arcs and {sum(fault == 'missing after' for fault in faults.values())} tables missing, "
           f"{len(extra_arcs)} arcs and {sum(fault == 'new after' for fault in faults.values())} tables new, "
           f"{sum(fault not in ('missing after', 'new after') for fault in faults.values())} shape mismatches, "
