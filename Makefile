@@ -16,16 +16,20 @@ include flow/route.mk
 include flow/views.mk
 include flow/eco.mk
 include eco/eco.mk
+include eco/idle/idle.mk
 include flow/spares.mk
+include checks/metal_checks.mk
 include checks/checks.mk
 include checks/hold_correlation.mk
 include checks/mutants.mk
 include flow/pins.mk
 include signoff/signoff.mk
+include flow/metal.mk
 include tests/unit/control/control.mk
 include tests/unit/fft/fft.mk
 
-.PHONY: ci signoff signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 cases check-cases check-model unit unit-front bench early clean
+.PHONY: ci signoff release-1.1 release-1.2 release-1.3 release-1.4 signoff-release-1.1 signoff-release-1.2 \
+  signoff-release-1.3 signoff-release-1.4 cases check-cases check-model unit unit-front bench early clean
 
 # Model and vectors
 cases:
@@ -52,25 +56,47 @@ bench:
 early: $(PNR_RESULTS)/placed.def
 	$(SIGNOFF) run $(CONFIG) --early $(PNR_RESULTS)/placed.def -j $(THREADS) --out build/signoff/early
 
-# What every landing must pass; release 1.2's patch is applied first
-ci: eco-sources check-model unit-fft unit-store-reset unit-twiddle test-seven-layer bench eco-bench sim-bench eco-sim-bench \
-  eco-unit-control spares-design place check-floorplan equiv-placed early
+# What every landing must pass; the patches of releases 1.2 and 1.4 are applied first
+ci: eco-sources metal-sources check-model unit-fft unit-store-reset unit-twiddle test-seven-layer bench eco-bench metal-bench \
+  sim-bench eco-sim-bench metal-sim-bench eco-unit-control metal-unit-control spares-design metal-design place check-floorplan \
+  equiv-placed early
 
 # Every release from a clean checkout to GDS, the whole sign-off and the project's own checks:
-# release 1.1 as built by the flow, release 1.2 as the ECO on its routed database, and
-# release 1.3 as the spare cells added to release 1.2's routed database.
+# release 1.1 as built by the flow, release 1.2 as the ECO on its routed database,
+# release 1.3 as the spare cells added to release 1.2's routed database, and release 1.4
+# as the metal-only fix on release 1.3's. Each release's layout and checks follow the
+# last one's, one at a time; each sign-off starts once its own release is built, so the
+# sign-offs run side by side, each on SIGNOFF_THREADS threads.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, SIGNOFF_FLAGS=--release runs the release bars
 SIGNOFF_FLAGS ?=
-signoff: signoff-release-1.1 signoff-release-1.2 signoff-release-1.3
+SIGNOFF_THREADS ?= 4
+SIGNOFF_JOBS ?= 5
+signoff:
+	$(MAKE) -j $(SIGNOFF_JOBS) signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 signoff-release-1.4
 
-signoff-release-1.1: gds own-checks check-power-sources check-pin-table views check-views check-timing-model
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/labasa_pnc
+release-1.1:
+	$(MAKE) -j 1 gds own-checks check-power-sources check-pin-table views check-views check-timing-model
 
-signoff-release-1.2: eco-gds check-eco-frozen eco-checks
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/labasa_pnc_eco
+release-1.2: release-1.1
+	$(MAKE) -j 1 eco-gds check-eco-frozen eco-checks
 
-signoff-release-1.3: spares-gds spares-wires spares-checks
-	$(SIGNOFF) run $(SPARE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/labasa_pnc_spares
+release-1.3: release-1.2
+	$(MAKE) -j 1 spares-gds spares-wires spares-checks
+
+release-1.4: release-1.3
+	$(MAKE) -j 1 metal-gds metal-wires metal-checks
+
+signoff-release-1.1: release-1.1
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/labasa_pnc
+
+signoff-release-1.2: release-1.2
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/labasa_pnc_eco
+
+signoff-release-1.3: release-1.3
+	$(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/labasa_pnc_spares
+
+signoff-release-1.4: release-1.4
+	$(SIGNOFF) run $(METAL_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/labasa_pnc_metal
 
 clean:
 	rm -rf build/*

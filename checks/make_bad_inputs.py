@@ -26,6 +26,10 @@ parser.add_argument("--spare-flop", default="",
                     help="an unused spare flop; the netlist's first spare_<cluster>_flop if empty")
 parser.add_argument("--spare-load", default="u_fft.u_bin_out.beat_count[1]$_SDFFE_PP0P_/D",
                     help="a function cell's input pin that is moved onto the spare flop's output")
+parser.add_argument("--metal-gds", default="",
+                    help="a released GDS; when given, only the metal-only change's bad inputs are made, from it")
+parser.add_argument("--metal-def", default="", help="that release's DEF, for the DRC windows")
+parser.add_argument("--metal-window", default="10,5", help="the DRC window C,R that gets an M2 spacing fault")
 args = parser.parse_args()
 
 
@@ -46,6 +50,82 @@ def instance_statement(text, name):
         fail(f"no instance {name} in the netlist")
     return text[match.start():text.index(";", match.start()) + 1]
 
+
+def metal_inputs():
+    layer_map = open(args.lyt).read()
+    numbers = {}
+    for name in ("M2", "M3", "M5"):
+        match = re.search(rf"'{name}\s*:\s*(\d+)/(\d+)'", layer_map)
+        if not match:
+            fail(f"no {name} in the layer map of {args.lyt}")
+        numbers[name] = (int(match.group(1)), int(match.group(2)))
+    layout = db.Layout()
+    layout.read(args.metal_gds)
+    if len(layout.top_cells()) != 1:
+        fail(f"{len(layout.top_cells())} top cells in {args.metal_gds}")
+    top = layout.top_cell()
+    os.makedirs(args.out, exist_ok=True)
+
+    # Mask layers: a 0.2 um square on M5, and another on M3, each where its
+    # layer has nothing within a micron
+    for name in ("M5", "M3"):
+        layer = layout.layer(*numbers[name])
+        square = None
+        for x in range(20, 200, 5):
+            box = db.DBox(x, 20.0, x + 0.2, 20.2)
+            if top.begin_shapes_rec_touching(layer, box.enlarged(1.0, 1.0).to_itype(layout.dbu)).at_end():
+                square = top.shapes(layer).insert(box)
+                break
+        if square is None:
+            fail(f"no free place on {name} along y = 20 um")
+        path = os.path.join(args.out, f"mask_{name.lower()}.gds")
+        layout.write(path)
+        print(f"{path}: a 0.2 um square on {name} ({numbers[name][0]}/{numbers[name][1]}) at {box} in {top.name}")
+        top.shapes(layer).erase(square)
+
+    # DRC window: a 0.2 um by 40 nm M2 bar 10 nm beside a wire, with no other
+    # M2 within 40 nm, at least a micron inside the window. The kit's deck
+    # drops a spacing marker that touches an edge shorter than 36 nm, so a bar
+    # of the wire's own 18 nm width would go unreported.
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    from window_drc import WindowGrid
+    grid = WindowGrid(args.metal_def)
+    column, row = (int(value) for value in args.metal_window.strip("()").split(","))
+    window = grid.box(column, row).enlarged(-1.0, -1.0).to_itype(layout.dbu)
+    layer = layout.layer(*numbers["M2"])
+    wires = db.Region(top.begin_shapes_rec_touching(layer, grid.box(column, row).to_itype(layout.dbu)))
+    wires.merge()
+    gap = round(0.010 / layout.dbu)
+    length = round(0.2 / layout.dbu)
+    width = round(0.040 / layout.dbu)
+    clear = round(0.040 / layout.dbu)
+    found = None
+    for polygon in sorted(wires.each(), key=lambda polygon: (polygon.bbox().bottom, polygon.bbox().left)):
+        wire = polygon.bbox()
+        if not polygon.is_box() or wire.width() < 2 * length or not window.contains(wire.center()):
+            continue
+        left = wire.center().x - length // 2
+        for bar in (db.Box(left, wire.top + gap, left + length, wire.top + gap + width),
+                    db.Box(left, wire.bottom - gap - width, left + length, wire.bottom - gap)):
+            near = wires.interacting(db.Region(bar.enlarged(clear, clear)))
+            if bar.inside(window) and near.count() == 1 and near.bbox() == wire:
+                found = (wire, bar)
+                break
+        if found:
+            break
+    if not found:
+        fail(f"no lone M2 wire in window ({column},{row})")
+    wire, bar = found
+    top.shapes(layer).insert(bar)
+    path = os.path.join(args.out, "window_m2.gds")
+    layout.write(path)
+    print(f"{path}: an M2 bar {bar.to_dtype(layout.dbu)} 10 nm from the wire {wire.to_dtype(layout.dbu)} "
+          f"in window ({column},{row})")
+
+
+if args.metal_gds:
+    metal_inputs()
+    sys.exit(0)
 
 pnr_out = os.path.join(args.out, "pnr")
 os.makedirs(pnr_out, exist_ok=True)
