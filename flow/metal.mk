@@ -84,12 +84,22 @@ $(METAL_PNR)/wires.rpt: flow/metal_wires.py $(METAL_PNR)/final.odb
 
 metal-wires: $(METAL_PNR)/wires.rpt
 
+# Capacitance that the new wires add to the unchanged nets beside them
+$(METAL_BUILD)/checks/coupling.rpt: checks/spef_changes.py $(METAL_PNR)/final.odb
+	mkdir -p $(METAL_BUILD)/checks
+	$(PYTHON) checks/spef_changes.py --before $(SPARE_PNR)/labasa_pnc_slow.spef --after $(METAL_PNR)/labasa_pnc_slow.spef \
+	  --nets $(METAL_PLAN)/nets.txt --out $@ || { rm -f $@; exit 1; }
+
+metal-coupling: $(METAL_BUILD)/checks/coupling.rpt
+
+.PHONY: metal-coupling
+
 # The project's own checks and the hand-off views on the metal layout, the
 # timing models against release 1.3's and the masks that changed
 METAL_CHECKS := scan-shift reset-x vt-mix check-floorplan-final check-clock-tree check-gds-layers \
   check-pin-table check-power-sources views check-views check-timing-model
 
-metal-checks: $(METAL_PNR)/labasa_pnc.gds $(METAL_SRC)/applied check-metal-plan
+metal-checks: $(METAL_PNR)/labasa_pnc.gds $(METAL_SRC)/applied check-metal-plan metal-coupling
 	# The views are made below with the layout taken as built, so views older
 	# than the layout are removed first
 	if [ -d $(METAL_BUILD)/views ] && [ -n "$$(find $(METAL_BUILD)/views -maxdepth 1 -type f ! -newer $(METAL_PNR)/final.odb)" ]; then \
@@ -112,9 +122,10 @@ metal-design: $(METAL_SRC)/applied
 
 # Release 1.4's layout picture, the spares that it uses marked
 metal-picture: $(METAL_PNR)/final.odb
+	awk '/^Spares used/ { on = 1; next } on && /^  / { print $$3 } on && !/^  / { exit }' $(METAL_PLAN)/plan.rpt \
+	  > $(METAL_PLAN)/used_spares.txt
 	$(KLAYOUT_PYTHON) flow/picture.py --def $(METAL_PNR)/labasa_pnc.def $(addprefix --lef ,$(LAYOUT_LEFS)) \
-	  --mark "$$(sed -n 's/^  \S* *\S* *\(spare_[0-9]*\)_\S* .*/\1_*/p' $(METAL_PLAN)/plan.rpt | sort -u | tr '\n' ' ')" \
-	  --out doc/layout.png
+	  --mark-cells $(METAL_PLAN)/used_spares.txt --out doc/layout.png
 
 # The wiring check on bad copies of the layout: each must fail
 metal-wires-bad: checks/make_bad_metal.py flow/metal_wires.py $(METAL_PNR)/final.odb

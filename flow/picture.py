@@ -12,6 +12,7 @@ parser.add_argument("--lef", action="append", required=True, help="technology LE
 parser.add_argument("--macros", default="fakeram.*", help="masters drawn as macros")
 parser.add_argument("--width", type=int, default=900)
 parser.add_argument("--mark", help="instances whose groups (NAME_N_*) are marked, such as spare_*")
+parser.add_argument("--mark-cells", help="a file of instance names, each marked on its own")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -81,6 +82,20 @@ if args.mark:
     for box in groups.values():
         top.shapes(mark_layer).insert(box.enlarged(1.5, 1.5))
     print(f"picture: {len(groups)} groups of {args.mark} marked")
+if args.mark_cells:
+    text = open(args.def_file).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    names = [line.strip() for line in open(args.mark_cells) if line.strip() and not line.startswith("#")]
+    for name in names:
+        match = re.search(rf"^\s*- {re.escape(name)} (\S+) .*?\( (-?\d+) (-?\d+) \)", components, re.M)
+        if not match:
+            raise SystemExit(f"picture: {name} is not in {args.def_file}")
+        master, x, y = match.groups()
+        width, height = sizes.get(master, (0.0, 0.0))
+        box = db.DBox(int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height)
+        top.shapes(mark_layer).insert(box.enlarged(2.0, 2.0))
+    print(f"picture: {len(names)} cells marked")
 
 view = lay.LayoutView()
 index = view.show_layout(layout, False)
