@@ -27,7 +27,7 @@ mask-layers:
 WINDOW_DRC_GDS ?= build/metal/pnr/labasa_pnc.gds
 WINDOW_DRC_DEF ?= build/metal/pnr/labasa_pnc.def
 WINDOW_DRC_REF ?= build/pnr/labasa_pnc.gds
-WINDOW_DRC_LIST ?= build/metal/checks/unsampled_windows.txt
+WINDOW_DRC_LIST ?= checks/drc_unsampled_windows.txt
 WINDOW_DRC_DIR ?= build/metal/checks/window_drc
 WINDOW_DRC_HALO ?= 0.5
 
