@@ -84,7 +84,7 @@ release-1.3: release-1.2
 	$(MAKE) -j 1 spares-gds spares-wires spares-checks
 
 release-1.4: release-1.3
-	$(MAKE) -j 1 metal-gds metal-wires metal-checks
+	$(MAKE) -j 1 metal-synth metal-gds metal-wires metal-checks
 
 signoff-release-1.1: release-1.1
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/labasa_pnc
