@@ -56,8 +56,10 @@ bench:
 early: $(PNR_RESULTS)/placed.def
 	$(SIGNOFF) run $(CONFIG) --early $(PNR_RESULTS)/placed.def -j $(THREADS) --out build/signoff/early
 
-# What every landing must pass; the patches of releases 1.2 and 1.4 are applied first
-ci: eco-sources metal-sources check-model unit-fft unit-store-reset unit-twiddle test-seven-layer bench eco-bench metal-bench \
+# What every landing must pass; the patches of releases 1.2 and 1.4 are applied first.
+# The function group runs on release 1.1 and on release 1.4's patched copy, which
+# holds release 1.2's patch too; release 1.2's own runs in its sign-off.
+ci: eco-sources metal-sources check-model unit-fft unit-store-reset unit-twiddle test-seven-layer bench metal-bench \
   sim-bench eco-sim-bench metal-sim-bench eco-unit-control metal-unit-control spares-design metal-design place check-floorplan \
   equiv-placed early
 
