@@ -12,7 +12,10 @@ ID), made as an ECO on the routed release 1.1 block, and E6 to E17 from a review
 the requirements, the interface specification and the change alone. The run record Release 1.2 gives the runs
 that the E rows name. P1 to P5 come from a review of the release 1.3 change (spare cells in the base layers of
 the routed release 1.2 block) made before the work, and P6 to P11 from a review of the plan's spare section and
-the stage, worked from the requirements, the plan and the trial run. The run record Release 1.3 gives their runs. Each serious finding has a test or a run that covers it. Bench runs are named by their
+the stage, worked from the requirements, the plan and the trial run. The run record Release 1.3 gives their runs.
+I1 to I5 come from a review of the release 1.4 change (the idle interrupt as a metal-only fix with the spares)
+made before the work, and I6 to I14 from the plan, the stage and the trial runs of that change. The run record
+Release 1.4 gives their runs. Each serious finding has a test or a run that covers it. Bench runs are named by their
 ``+test=`` argument. All twelve pass in Verilator, through sign-off's bench check, and in the four-state simulator
 (``make sim-bench``). Sign-off's coverage check passes its 90% bars on lines and branches, and its mutant check
 passes with 27 of 30 mutants caught (20 of 20 in the control logic). The four-state reset-only simulation, the scan
@@ -626,3 +629,121 @@ says what has run and what has not.
      - ``make compare-models`` reads such a table at the earlier release's points and lists it.
      - ``make compare-models`` on release 1.2 and 1.3 views, and on a copy with one of those tables moved 5 ps.
      - Pass: largest difference 0.77 ps (SS), 16 tables with moved index points; the 5 ps copy fails.
+   * - I1
+     - All 211 ``lite_clk`` registers are on chain 5 (640 flops), and the three 639-flop chains hold none and lie
+       70 um or more from the register block, so the new register fits no chain under the one-flop spread.
+     - Serious
+     - A ``clk`` flop of chain 5 moves by metal onto the next chain beside a flop of its own leaf, and so on from
+       chain to chain (chains share ``clk`` leaves only with their neighbours, 5 to 6 to 11), until chain 11 takes
+       one; the new register then joins chain 5 after ``u_regs.core_up``, a register of its own leaf. Each move
+       takes only links without hold buffers and nets without upper wiring (``flow/metal_map.py``).
+     - ``make scan-shift`` and the chain part of ``make check-floorplan-final`` on release 1.4; shift-mode hold on
+       the changed links in the stage's timing report.
+     - Pass: 16 chains of 639 or 640 flops, ``clk`` flops at both ends of every chain, SCAN PASS; shift hold on
+       the new register's link 26.7 ps (FF), worst shift hold 7.40 ps as before.
+   * - I2
+     - Changed wires in the register block's quiet windows fall outside every draw of sign-off's DRC read so far.
+     - Serious
+     - Every window whose wiring or cells changed since release 1.1 is tabled with the draw that checked it; the
+       windows that no draw reaches get the kit's own deck run on them alone (``make window-drc``), judged by
+       sign-off's bar for the kit (no class of mark beyond those of release 1.1's same windows).
+     - Sign-off's draw and draws of seeds 32, 22, 31, 2, 4, 13, 26 and 29; ``make window-drc`` on the rest; ``make
+       window-drc-bad``.
+     - Pass: of the 182 windows changed since release 1.1, 158 by sign-off's draws (all clean) and 24 by the kit's
+       deck alone (ten in none of 47 lists read), with no mark of a new class; the stand-in fails on an M2 bar
+       10 nm from a wire.
+   * - I3
+     - With BUSY alone, IDLE misses or pulses for one ``lite_clk`` cycle between two transforms, by phase.
+     - Serious
+     - The term takes ENABLE at 0 as well (interface specification, Idle interrupt).
+     - Top bench ``+test=scale_enable`` and the control unit bench's ``test_idle``, at both ``lite_clk`` phases,
+       on the patched RTL and on a copy with BUSY alone.
+     - Pass on the patch; the BUSY-alone copy fails at one phase in both benches.
+   * - I4
+     - A goal at twice the planned nets would pass untouched start nets rerouted on M1 to M4, which ``layers``,
+       ``base_layers`` and the mask comparison all miss.
+     - Serious
+     - ``nets_rerouted`` is bounded at the plan's 46 nets exactly, ``make check-metal-plan`` holds the bound to
+       the plan, ``flow/metal_wires.py`` fails on any other start net whose wiring changed, and ``clock_tree`` is
+       kept with only the new sink excepted.
+     - Sign-off ``goals`` and ``frozen``; ``make metal-wires-bad`` (one untouched net's wire moved a track, one
+       branch net's M5 wire moved, one cell moved).
+     - Pass on release 1.4 (46 nets); each bad copy fails.
+   * - I5
+     - The interface has no ``lite_rst_n``, so it must say which reset clears IDLE.
+     - Minor
+     - ``rst_n`` clears it; ``fe_rst_n`` leaves IDLE and ``irq`` unchanged (interface specification).
+     - Control unit bench ``test_idle_resets``; top bench checks after each reset.
+     - Pass; a copy in which ``fe_rst_n`` also resets the ``lite_clk`` domain fails.
+   * - I6
+     - BUSY leaves the FFT controller 120 um away and passes the register block only on M5 to M7, coming down to
+       M1 at one pin, so no spare within the plan's reach can tap it on M2 to M4.
+     - Minor
+     - Its nearest wire on M2 to M4 is taken, and the net gains a 26 um branch to cluster 23 (plan, What release
+       1.4 used).
+     - The stage's timing report.
+     - Pass: the path from BUSY to the interrupt register keeps 510 ps of setup slack (SS).
+   * - I7
+     - The extractor joins a branch to its net's old wiring only where the branch starts on a point of the old
+       path; two nets came out in two pieces on the first layout.
+     - Serious
+     - The splice cuts the old wire where a branch meets it, and ``flow/metal_extracted.py`` fails the stage when a
+       changed net's extracted network leaves a pin apart.
+     - Sign-off ``parasitics``; ``flow/metal_extracted.py`` on the first layout's parasitics.
+     - The first trial failed ``parasitics`` on ``clknet_leaf_3__011723_`` and ``net2744``, and the new check fails
+       on its parasitics; release 1.4 passes both.
+   * - I8
+     - The router reports a branch net's tap against the net's own held wiring, and a real fault could hide
+       among those marks.
+     - Minor
+     - The stage passes only marks whose two sources are the net and its own stand-in, and marks on the tap's
+       bare outline with no new wire within 0.1 um; any other mark fails the stage.
+     - Sign-off ``routing`` and ``drc``.
+     - Pass.
+   * - I9
+     - A net that loses a pin must be rerouted whole, and one with wiring on M5 to M7 would change the upper
+       masks.
+     - Serious
+     - ``flow/metal_map.py`` fails on such a net, so the plan picks links and tap points whose losing nets lie on
+       M1 to M4.
+     - ``make mask-layers`` and sign-off ``frozen`` (``layers``).
+     - Pass: only M1 to M4 and V1 to V3 differ from release 1.3.
+   * - I10
+     - New wires add coupling to the unchanged nets beside them, which moves their delays without any change of
+       their own wiring.
+     - Minor
+     - Every start pin is timed against release 1.3; the model comparison lists every arc over 1 ps.
+     - ``make metal-layout`` (timing report) and ``make compare-models`` against release 1.3's views.
+     - Pass: 208 unchanged nets moved by more than 0.01 fF, at most 0.32 fF (``make metal-coupling``). Off the
+       changed paths three arcs moved by more than 1 ps, all under the 3 ps bar: ``scan_out[5]`` +2.2 ps at SS
+       (0.27 fF on its last flop's output), and ``irq`` and ``s_axil_rdata`` +1.3 and +1.5 ps, whose registers sit
+       on the ``lite_clk`` leaf that took the new sink.
+   * - I11
+     - In zero-delay simulation a ``lite_clk`` register takes a ``clk`` register's new value at a shared edge, so
+       the top bench cannot see an engine that starts one cycle later after ENABLE is cleared.
+     - Minor
+     - The control unit bench drives BUSY 0.1 ns after the edge and models the engine's start as the RTL has it.
+     - Control unit bench ``test_idle`` on a copy whose engine sees ENABLE one cycle late.
+     - Fails there, as it should; the top bench's blind spot is listed, not closed.
+   * - I12
+     - A window clip with no substrate tap in it shows latch-up marks over more cells once spares fill it, which
+       a mark-by-mark comparison with release 1.1 calls new.
+     - Minor
+     - The stand-in takes sign-off's bar for the kit: a mark of a class that release 1.1's windows show is listed,
+       any other fails. Kit cells' own marks are matched against the master drawn alone.
+     - ``make window-drc`` on windows (9,1), (8,1), (9,2) and (4,12); ``make window-drc-bad``.
+     - Pass, with 37 marks of release 1.1's classes listed; the M2 bar and two decks that stop fail.
+   * - I13
+     - The kit's deck misses a 10 nm gap beside an 18 nm M2 wire: its two M2 spacing rules skip edges shorter and
+       longer than 36 nm respectively.
+     - Minor
+     - None in the project; sign-off runs the same deck, so only the router's own check sees such a gap. The
+       stage fails on any router mark.
+     - ``make window-drc-bad`` uses a 40 nm bar.
+     - Left as it is (a limit of the kit's deck).
+   * - I14
+     - A second draw of sign-off's mutants (seed 2) leaves 15, 91, 101 and 108 alive, outside the change.
+     - Minor
+     - None yet; the default draw that sign-off judges leaves only M1 to M3's three.
+     - ``signoff run`` with the function group and ``--seed 2`` on the patched design.
+     - Open: no better test was written for them in this release.

@@ -367,6 +367,41 @@ cells) lists them and their reach. A fix made with them:
 with release 1.2's arc by arc (run record Release 1.3), so a top that was closed with release 1.2's views can
 take them unchanged; the modem's flat timing should still be run on release 1.3's netlist and SPEF.
 
+Release 1.4
+-----------
+
+Release 1.4 adds the idle interrupt and is the first fix made with the spares. For software:
+
+- IRQ_EN[0] (IDLE) is a new read-write bit, reset to 0 by ``rst_n`` and left alone by ``fe_rst_n``. It is
+  written with bits [5:1] by a write to IRQ_EN with all four strobes, and reads back with them.
+- While IDLE, CTRL.ENABLE is 0 and STATUS.BUSY is 0, ``irq`` is high, through the same ``lite_clk`` register as the
+  flag terms. IDLE is a level, not a flag: STATUS and its write-one-to-clear are unchanged, and software clears
+  IRQ_EN[0] to drop the interrupt. The interface specification (Idle interrupt) gives the sequence for reloading
+  the twiddle table and the delays in ``lite_clk`` edges.
+- ID reads 0x504E4303. Nothing else changes, and release 1.2's DROPS clear stays.
+
+For the masks, release 1.4 is a metal-only change of release 1.3. The cells, their places and orientations, the
+taps, the fill and M5 to M7 with V4 to V6 are release 1.3's shape for shape, so the base masks of release 1.3 are
+reused and only M1 to M4 and V1 to V3 are cut again. ``make metal-checks`` compares the two GDS files layer by
+layer and fails on a difference on any other layer. The pins, the outline, the power grid and bumps and the
+constraints of both modes are release 1.3's.
+
+The fix uses 11 of the 1,164 spares: the scan flop and five gates of cluster 75 beside the register block, two
+gates of cluster 18 below it, one of cluster 19 above it, and two of cluster 23, which take BUSY from the one wire
+of its net that passes within reach. Cluster 75's tie-high cell now holds one input of its AO22 high. The spare flop is IRQ_EN[0]: its clock is a ``lite_clk`` leaf, so it is the clock
+tree's one new sink, and it joins scan chain 5 after ``u_regs.core_up`` by metal. To keep every chain at 639 or
+640 flops, one ``clk`` flop moved by metal from each of chains 5 to 10 onto the next chain, beside a flop of its
+own leaf, so chain 11 now has 640 flops and chains 1 and 14 keep 639. The DFT flow of the modem should take the
+chain order from release 1.4's netlist. 1,153 spares and 193 tie cells stay unused and tied off as in release 1.3.
+
+``make metal-checks`` writes release 1.4's views into ``build/metal/views/``. Its timing models were compared with
+release 1.3's arc by arc (run record Release 1.4). The address, write data and strobe inputs whose paths run
+through the changed logic moved by up to 37 ps of setup requirement at SS (``s_axil_araddr`` into bit 0 of the
+read data). Three other arcs moved by more than 1 ps, all under 3 ps: ``irq`` and ``s_axil_rdata`` clock to
+output (+1.3 and +1.5 ps at SS), whose registers sit on the ``lite_clk`` leaf that took the new register and its
+branch, and ``scan_out[5]`` (+2.2 ps at SS), from the coupling of a new wire beside its last flop's output. A top
+closed with release 1.3's views should be timed again with release 1.4's.
+
 Seven-layer set-up
 ------------------
 

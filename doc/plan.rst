@@ -523,6 +523,21 @@ check and scan shift fail otherwise, so a fix that wires in a spare flop and lea
 The chains hold 639 or 640 flops and the chain check allows one flop of spread, so a fix puts a new register on
 one of the three 639-flop chains, or first moves a flop of its clock leaf onto one of them, as release 1.2 did.
 
+What release 1.4 used
+   Release 1.4's idle interrupt is the first fix made with the spares. It needed 10 gates and a flop: the IRQ_EN[0]
+   register with its write select and reset (the flop, 2 NOR2 and an AOI21), bit 0 of the read data for the new
+   register and the new ID (an OAI21, a NOR2 and an INV), and the idle term joined to the interrupt register's
+   input (2 NOR2, an INV and the AO22, one of whose inputs stays on its cluster's tie-high net). That is two thirds
+   of the hand count above for release 1.2's change, and it took 11 spares of 4 clusters: 6 of cluster 75, 3.3 um
+   from the interrupt register, 2 of cluster 18, 1 of cluster 19 and 2 of cluster 23. NOR2 ran short first: five
+   were needed and a cluster has two. The reach was enough for every signal of the register block, the farthest
+   wire 13.8 um from its spare, but not for BUSY, which comes from the FFT controller 120 um away and passes the
+   register block only on M5 to M7, coming down to M1 at one pin. Its nearest wire on M2 to M4 lies 26 um from the
+   nearest cluster, so the net gains a 26 um branch on M3 and M4 down to cluster 23, whose INV and NOR2 form the
+   idle condition beside the register block. A fix that needs a signal
+   from another unit should expect to find it on the upper layers, and the spare closest to a wire of it on M2 to
+   M4 is the one to use, whatever its distance from the logic that it joins.
+
 Power grid
 ----------
 

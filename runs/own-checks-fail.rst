@@ -274,3 +274,52 @@ and with one of the 16 tables whose load index moved shifted 5 ps; it passed, an
 moved 2 ps, and passed release 1.2's models against themselves. The spare stage stops when a cluster has no free
 site, when the router leaves a violation or a tie net unrouted, when a start pin has no timing, and when clusters
 still cost slack after its last round. Only that last stop was seen, when the limit was six rounds.
+
+Release 1.4
+-----------
+
+Each check that release 1.4 adds was seen to fail on a bad input, and to pass on the release's own files.
+
+``checks/mask_layers.py`` (``make mask-layers``, ``make mask-layers-bad``) passed release 1.3 against itself (0 of
+31 layers differ) and failed release 1.2 against release 1.3, whose new cells changed the base layers. Its bad
+inputs, made by ``checks/make_bad_inputs.py --metal-gds``, are copies of release 1.3's GDS with one 0.2 um square
+added: on M5 it fails, on M3 it passes with M3 listed.
+
+.. code-block:: text
+
+   FAIL  mask layers: differences outside M1 M2 M3 M4 V1 V2 V3 on GATE (7/0), 10/0, 11/0, 16/0, 17/0, V0 (18/0), 88/0, 97/0, 98/0
+   FAIL  mask layers: differences outside M1 M2 M3 M4 V1 V2 V3 on M5 (50/0)
+   PASS  mask layers: differences on 1 of 31 layers, all within M1 M2 M3 M4 V1 V2 V3
+
+``checks/window_drc.py`` (``make window-drc-bad``) passed an unchanged window, (10,5) of release 1.3, and failed
+a copy with a 40 nm M2 bar 10 nm from a wire in that window, on M2.S.1, a class that release 1.1's windows lack.
+It failed a deck that stops with an error, both on the windows and on a cell's master alone. Six small layouts of
+kit cells showed the cell's-own rule: a clean pair of tie cells passes, and a via added inside a cell, a via
+across two cells, a via over a cell's free edge, a DEF orientation that the GDS does not hold and an edited cell
+each fail. An 18 nm bar at the same gap gave no mark at all, since the kit's M2 spacing rules skip it (design
+review I13).
+
+``flow/metal_wires.py`` (``make metal-wires-bad``) failed each of three copies of release 1.4's DEF from
+``checks/make_bad_metal.py``:
+
+.. code-block:: text
+
+   FAIL  1 start nets outside the plan changed: ['_000001_']                   (an M3 wire one track east)
+   FAIL  branch net clknet_leaf_3__011723_ lost 1 of its old shapes            (an M5 wire one track aside)
+   FAIL  clknet_leaf_3__011723_ changed its wiring on ['M5', 'M6', 'M7', 'V4', 'V5', 'V6']
+   FAIL  1 cells added, removed, moved or changed: ['u_regs.bresp\\[0\\]$_SDFFE_PP0P_']   (one site east)
+
+``flow/metal_extracted.py`` failed on the parasitics of the first layout of the stage, in which two branches
+landed inside an old wire (``clknet_leaf_3__011723_: its 16 pins fall into 2 pieces``, and ``net2744``, 9 pins in
+2 pieces), and passes on release 1.4's. ``make check-metal-plan`` failed on copies of the configuration that
+allow 92 rerouted nets and that except ``spare_18_flop`` in place of the plan's new sink. ``make
+compare-models`` with no touched ports failed on release 1.4's models (21 tables over 3 ps on the address, write
+data and strobe inputs) and passes with the plan's port list, which still fails any other arc over 3 ps.
+
+The patched benches were run on 20 bad copies of the patched RTL and on altered copies of the benches. Every new
+check failed at least once: the ID on the old ID, the IRQ_EN read-back on a copy that reads bit 0 as 0, the
+refused partial-strobe write on a copy that writes bit 0 anyway, the delays on a copy that delays the idle term
+by one ``lite_clk`` edge, the idle term on copies without ENABLE or without BUSY in it (the BUSY-alone copy fails
+at one ``lite_clk`` phase in both benches), the resets on copies in which ``fe_rst_n`` resets the ``lite_clk``
+domain or IDLE has no reset. The top bench does not see an engine that starts one cycle later after ENABLE is
+cleared, which the control unit bench does (design review I11).

@@ -36,9 +36,16 @@ Release 1.3 trial sign-off  52a2c89   sign-off     +45.3   0       +4.3   -     
 Release 1.3, release bars   169e12f   sign-off     +45.3   0       +4.3   -          0     9,248        release-1.3.rst
 All three releases, clean   169e12f   sign-off     +45.3   0       +4.3   -          0     9,248        release-1.3.rst
 DRC of release 1.3, 7 seeds 52a2c89   sign-off     -       -       -      -          0     -            release-1.3.rst
+Metal stage, first layout   3dd3d6f + metal        +41.0 f 0       +7.4 f -          0     9,248        release-1.4.rst
+Release 1.4 trial sign-off  3dd3d6f + sign-off     +45.3   0       +4.3   -          0     9,248        release-1.4.rst
+Metal stage, joined taps    899d61e   metal        +41.0 f 0       +7.4 f -          0     9,248        release-1.4.rst
+Four releases, clean        bf19f73   sign-off     +45.3   0       +4.3   -          0     9,248        release-1.4.rst
+Release 1.4 sign-off again  bf19f73   sign-off     +45.3   0       +4.3   -          0     9,248        release-1.4.rst
+DRC of release 1.4, 8 seeds 899d61e   sign-off     -       -       -      -          0     -            release-1.4.rst
+Kit deck, 24 windows        b0d3b2a   own check    -       -       -      -          0     -            release-1.4.rst
 =========================== ========= ============ ======= ======= ====== ========== ===== ============ ==========================
 
 \* synthesis's own layout estimate of the miss, worst clock. Area is standard cells without the macros. The
-hold trials ran on uncommitted changes to 095efc7 (``+``), whose flow commit c23f5b1 holds, that of trial 5 aside; "timing only" is
+hold trials ran on uncommitted changes to 095efc7 (``+``), whose flow commit c23f5b1 holds, that of trial 5 aside, and release 1.4's first stage and trial sign-off on uncommitted changes to 3dd3d6f, which 899d61e holds but for the splice of branches; "timing only" is
 sign-off's slack, clocks and electrical groups on the trial's layout, and ``f`` marks the flow's own timing where
 sign-off did not run. From release 1.3 on the area includes the 145.7 um2 of spare and tie cells.
