@@ -314,8 +314,16 @@ release 1.4's whole sign-off with ``--record`` (6 threads, 38 minutes 41 seconds
    SIGNOFF PASS labasa_pnc_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The release run on that build (``signoff run signoff/labasa_pnc_metal.toml --release``, 6 threads) was first stopped
-by the machine's out-of-memory killer, with the three sign-offs of the second clean run beside it; it was started
-again once memory allowed, and was running when this record was written.
+by the machine's out-of-memory killer, with the three sign-offs of the second clean run beside it. Started again
+once memory allowed, it took 36 minutes and gave:
+
+.. code-block:: text
+
+   PASS  frozen       14 of 14 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        9 of 9 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS labasa_pnc_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The second clean run, of commit ba0e263 with ``build/`` empty and an empty ``HOME``, gave SIGNOFF PASS for
 releases 1.1 and 1.2 and was running the sign-offs of releases 1.3 and 1.4 when this record was written. Its
