@@ -325,6 +325,22 @@ once memory allowed, it took 36 minutes and gave:
    PASS  record       17 of 17 items passed
    SIGNOFF PASS labasa_pnc_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The second clean run, of commit ba0e263 with ``build/`` empty and an empty ``HOME``, gave SIGNOFF PASS for
-releases 1.1 and 1.2 and was running the sign-offs of releases 1.3 and 1.4 when this record was written. Its
-final DEFs and netlists, and those of the first, are byte for byte those of the trial layouts.
+The second clean run, of commit ba0e263 with ``build/`` empty and an empty ``HOME`` (``make signoff
+SIGNOFF_FLAGS=--record``, layouts on 8 threads, sign-offs on 4 each), gave SIGNOFF PASS for all four releases in
+1 hour 58 minutes 45 seconds. The release run above and, for 20 minutes, CI ran beside it. Releases 1.1 and 1.2
+finished their sign-offs first, and the sign-offs of 1.2, 1.3 and 1.4 ran side by side:
+
+.. code-block:: text
+
+   SIGNOFF PASS labasa_pnc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS labasa_pnc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS labasa_pnc_spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS labasa_pnc_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its final DEFs and netlists of all four releases, and those of the first clean run, are byte for byte those of
+the trial layouts, and ``runs/signoff.csv`` holds its figures. A release run beside three sign-offs needed more
+memory than the machine's 47 GB.
+
+CI (``.ci/run`` on a clean clone with an empty ``HOME``, 8 threads) passed in 20 minutes 45 seconds on commit
+0353145 and in 20 minutes 7 seconds on commit b0d3b2a, which also ran release 1.2's function group; both ran
+beside a clean ``make signoff`` and a sign-off on 6 threads, and neither was timed on an idle machine.

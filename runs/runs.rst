@@ -44,6 +44,7 @@ Release 1.4 sign-off again  bf19f73   sign-off     +45.3   0       +4.3   -     
 DRC of release 1.4, 8 seeds 899d61e   sign-off     -       -       -      -          0     -            release-1.4.rst
 Kit deck, 24 windows        b0d3b2a   own check    -       -       -      -          0     -            release-1.4.rst
 Release 1.4, release bars   bf19f73   sign-off     +45.3   0       +4.3   -          0     9,248        release-1.4.rst
+Four releases, clean        ba0e263   sign-off     +45.3   0       +4.3   -          0     9,248        release-1.4.rst
 =========================== ========= ============ ======= ======= ====== ========== ===== ============ ==========================
 
 \* synthesis's own layout estimate of the miss, worst clock. Area is standard cells without the macros. The

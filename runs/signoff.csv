@@ -29,6 +29,21 @@ labasa_pnc_eco,setup_slack_ns,0.04529
 labasa_pnc_eco,synth_cells,52973
 labasa_pnc_eco,timed_endpoints,54767
 labasa_pnc_eco,wire_length_um,501801
+labasa_pnc_metal,bench_latency_cycles,3734
+labasa_pnc_metal,bench_symbol_cycles,4578
+labasa_pnc_metal,cell_area_um2,9248.24
+labasa_pnc_metal,core_area_um2,47588.8
+labasa_pnc_metal,die_area_um2,49532.7
+labasa_pnc_metal,excepted_endpoints,172
+labasa_pnc_metal,exceptions,11
+labasa_pnc_metal,hold_slack_ns,0.00433
+labasa_pnc_metal,max_delays_ns,6.795
+labasa_pnc_metal,period_ns,0.909
+labasa_pnc_metal,power_mw,136.316
+labasa_pnc_metal,setup_slack_ns,0.045287
+labasa_pnc_metal,synth_cells,52823
+labasa_pnc_metal,timed_endpoints,54772
+labasa_pnc_metal,wire_length_um,502911
 labasa_pnc_spares,bench_latency_cycles,3734
 labasa_pnc_spares,bench_symbol_cycles,4578
 labasa_pnc_spares,cell_area_um2,9248.24
