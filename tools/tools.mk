@@ -108,13 +108,15 @@ equiv: $(EQ_NETLIST)
 # The same for the placed layout, the last netlist that CI builds
 PNR_RESULTS ?= build/pnr
 
-build/eq/placed.v: $(PNR_RESULTS)/placed.odb
-	mkdir -p build/eq
-	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > build/eq/write_placed.tcl
-	$(PNR) -no_init -no_splash -exit build/eq/write_placed.tcl
+EQ_BUILD ?= build/eq
 
-equiv-placed: build/eq/placed.v
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) equiv EQ_NETLIST=build/eq/placed.v EQ_DIR=build/eq/placed
+$(EQ_BUILD)/placed.v: $(PNR_RESULTS)/placed.odb
+	mkdir -p $(EQ_BUILD)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(EQ_BUILD)/write_placed.tcl
+	$(PNR) -no_init -no_splash -exit $(EQ_BUILD)/write_placed.tcl
+
+equiv-placed: $(EQ_BUILD)/placed.v
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) equiv EQ_NETLIST=$(EQ_BUILD)/placed.v EQ_DIR=$(EQ_BUILD)/placed
 
 .PHONY: synth synth-sizes equiv equiv-placed
 
