@@ -17,6 +17,7 @@ include flow/views.mk
 include flow/eco.mk
 include eco/eco.mk
 include eco/idle/idle.mk
+include flow/compact.mk
 include flow/spares.mk
 include checks/metal_checks.mk
 include checks/checks.mk
@@ -28,8 +29,8 @@ include flow/metal.mk
 include tests/unit/control/control.mk
 include tests/unit/fft/fft.mk
 
-.PHONY: ci signoff release-1.1 release-1.2 release-1.3 release-1.4 signoff-release-1.1 signoff-release-1.2 \
-  signoff-release-1.3 signoff-release-1.4 cases check-cases check-model unit unit-front bench early clean
+.PHONY: ci ci-function ci-release ci-compact signoff release-inputs release-1.1 release-1.2 release-1.3 release-1.4 \
+  release-2.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 signoff-release-1.4 signoff-release-2.0 cases check-cases check-model unit unit-front bench early clean
 
 # Model and vectors
 cases:
@@ -56,27 +57,47 @@ bench:
 early: $(PNR_RESULTS)/placed.def
 	$(SIGNOFF) run $(CONFIG) --early $(PNR_RESULTS)/placed.def -j $(THREADS) --out build/signoff/early
 
-# What every landing must pass; the patches of releases 1.2 and 1.4 are applied first.
-# The function group runs on release 1.1 and on release 1.4's patched copy, which
-# holds release 1.2's patch too; release 1.2's own runs in its sign-off.
-ci: eco-sources metal-sources check-model unit-fft unit-store-reset unit-twiddle test-seven-layer bench metal-bench \
-  sim-bench eco-sim-bench metal-sim-bench eco-unit-control metal-unit-control spares-design metal-design place check-floorplan \
-  equiv-placed early
+# What every landing must pass. The patches of releases 1.2 and 1.4 are applied
+# and the patched RTL synthesized first; then three chains run side by side: the
+# function group, on release 1.1 and on release 1.4's patched copy (which holds
+# release 1.2's patch too, release 1.2's own runs in its sign-off), release 1.1's
+# placement, and the derivative's placement, each in its own build folders.
+CI_THREADS ?= 5
+ci:
+	$(MAKE) -j 1 eco-sources metal-sources metal-synth seven-layer THREADS=8
+	$(MAKE) -j 3 ci-function ci-release ci-compact THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS)
+
+ci-function:
+	$(MAKE) -j 1 check-model unit-fft unit-store-reset unit-twiddle test-seven-layer bench metal-bench sim-bench \
+	  eco-sim-bench metal-sim-bench eco-unit-control metal-unit-control spares-design metal-design compact-design
+
+ci-release:
+	$(MAKE) -j 1 place check-floorplan equiv-placed early
+
+ci-compact:
+	$(MAKE) -j 1 compact-place compact-check-floorplan compact-equiv-placed compact-early
 
 # Every release from a clean checkout to GDS, the whole sign-off and the project's own checks:
 # release 1.1 as built by the flow, release 1.2 as the ECO on its routed database,
-# release 1.3 as the spare cells added to release 1.2's routed database, and release 1.4
-# as the metal-only fix on release 1.3's. Each release's layout and checks follow the
-# last one's, one at a time; each sign-off starts once its own release is built, so the
-# sign-offs run side by side, each on SIGNOFF_THREADS threads.
+# release 1.3 as the spare cells added to release 1.2's routed database, release 1.4
+# as the metal-only fix on release 1.3's, and release 2.0, the derivative laid out anew
+# from release 1.4's patched synthesis. Releases 1.1 to 1.4 are built one after another
+# and release 2.0 beside them; each sign-off starts once its own release is built, so
+# the sign-offs run side by side, each on SIGNOFF_THREADS threads. Four sign-offs fill
+# the machine's memory, so release 1.4's waits for release 1.1's to end.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, SIGNOFF_FLAGS=--release runs the release bars
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 4
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 6
 signoff:
-	$(MAKE) -j $(SIGNOFF_JOBS) signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 signoff-release-1.4
+	$(MAKE) -j $(SIGNOFF_JOBS) signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 signoff-release-1.4 \
+	  signoff-release-2.0
 
-release-1.1:
+# Shared by the chains below, so made once ahead of them
+release-inputs:
+	$(MAKE) -j 1 seven-layer eco-sources metal-sources metal-synth
+
+release-1.1: release-inputs
 	$(MAKE) -j 1 gds own-checks check-power-sources check-pin-table views check-views check-timing-model
 
 release-1.2: release-1.1
@@ -88,6 +109,9 @@ release-1.3: release-1.2
 release-1.4: release-1.3
 	$(MAKE) -j 1 metal-synth metal-gds metal-wires metal-checks
 
+release-2.0: release-inputs
+	$(MAKE) -j 1 compact-gds compact-checks
+
 signoff-release-1.1: release-1.1
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/labasa_pnc
 
@@ -97,8 +121,11 @@ signoff-release-1.2: release-1.2
 signoff-release-1.3: release-1.3
 	$(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/labasa_pnc_spares
 
-signoff-release-1.4: release-1.4
+signoff-release-1.4: release-1.4 | signoff-release-1.1
 	$(SIGNOFF) run $(METAL_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/labasa_pnc_metal
+
+signoff-release-2.0: release-2.0
+	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/labasa_pnc_compact
 
 clean:
 	rm -rf build/*

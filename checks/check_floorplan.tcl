@@ -105,15 +105,21 @@ set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$area / $core_area}]
 result "utilization" [expr {$component_count > 0 && abs($utilization - $target_utilization) <= 0.005}] \
-  [format "%.2f%% at the floorplan (%d flops counted as scan flops), target %.0f%%" \
+  [format "%.2f%% at the floorplan (%d flops counted as scan flops), target %.2f%%" \
     [expr {100 * $utilization}] $scan_count [expr {100 * $target_utilization}]]
 
 # The rest on the placed layout
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set ratio [expr {double([$die dx]) / [$die dy]}]
-result "outline" [expr {abs($ratio - $die_aspect) <= 0.005 * $die_aspect}] \
-  [format "die %.3f x %.3f um, width over height %.4f" [um [$die dx]] [um [$die dy]] $ratio]
+set outline_ok [expr {abs($ratio - $die_aspect) <= 0.005 * $die_aspect}]
+if {[info exists die_size]} {
+  set outline_ok [expr {$outline_ok && abs([um [$die dx]] - [lindex $die_size 0]) < 1e-3
+                        && abs([um [$die dy]] - [lindex $die_size 1]) < 1e-3}]
+}
+result "outline" $outline_ok \
+  [format "die %.3f x %.3f um, width over height %.4f%s" [um [$die dx]] [um [$die dy]] $ratio \
+    [expr {[info exists die_size] ? " (settings: [join $die_size { x }] um)" : ""}]]
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -219,9 +225,9 @@ foreach west $macros {
     }
   }
 }
-result "keep-outs" [expr {$halo_ok == [llength $macros] && $intruders == 0 && $channels >= 7 && $covered == $channels}] \
+result "keep-outs" [expr {$halo_ok == [llength $macros] && $intruders == 0 && $channels == $pin_channels && $covered == $channels}] \
   "$halo_ok macros with a ${macro_halo} um halo, $intruders cells or rows inside one,\
-  $covered of $channels pin channels under soft blockages (7 expected)"
+  $covered of $channels pin channels under soft blockages ($pin_channels expected)"
 
 # Macro orientation: north row MX or R180, south row R0 or MY, clock pins
 # toward the middle of the die
@@ -363,6 +369,7 @@ set first_stages [dict keys [synchronizer_pairs $block $scan_flops]]
 
 set lengths {}
 set chain_faults {}
+set room_flops [dict create]
 set visited [dict create]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port_in [$block findBTerm "scan_in\[$chain\]"]
@@ -395,6 +402,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     dict set visited $last $chain
     incr length
+    if {$scan_room_clock ne "" && [clock_domain [clock_sources $last]] eq $scan_room_clock} {
+      dict incr room_flops $chain
+    }
     set net [[$last findITerm QN] getNet]
     if {$net eq "NULL"} {
       lappend chain_faults "chain $chain stops at [$last getName]"
@@ -417,6 +427,23 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 set spread_ok [expr {$longest - $shortest <= 1}]
 
+# A derivative leaves the chain with the room clock's flops one flop short
+set room_detail ""
+if {$scan_room_clock ne ""} {
+  set room_chain ""
+  dict for {chain count} $room_flops {
+    if {$room_chain eq "" || $count > [dict get $room_flops $room_chain]} {
+      set room_chain $chain
+    }
+  }
+  if {$room_chain eq "" || [lindex $lengths $room_chain] != $shortest || $shortest == $longest} {
+    lappend chain_faults "the chain with the most $scan_room_clock flops has no room for one more"
+  } else {
+    set room_detail ", chain $room_chain ([lindex $lengths $room_chain] flops) holds\
+      [dict get $room_flops $room_chain] $scan_room_clock flops and has room for one more"
+  }
+}
+
 # Every flop off the chains must be an unused spare, whatever its name
 set spare_count 0
 set unchained {}
@@ -437,6 +464,6 @@ if {[llength $unchained]} {
 result "scan chains" [expr {[llength $chain_faults] == 0 && $spread_ok && $shortest > 0}] \
   [expr {[llength $chain_faults] ? [lindex $chain_faults 0] : \
     "$scan_chains chains of $shortest to $longest flops, 0 scan flops outside them,\
-    $spare_count unused spare flops (clock tied off, outputs open)"}]
+    $spare_count unused spare flops (clock tied off, outputs open)$room_detail"}]
 
 finish

@@ -85,7 +85,7 @@ for chain in range(args.chains):
             net = pins.get("SI", "")
         elif master.startswith("BUF") or master.startswith("HB"):
             net = pins.get("A", "")
-        elif master.startswith("INV"):
+        elif master.startswith("INV") or master.startswith("CKINV"):
             parity ^= 1
             net = pins.get("A", "")
         else:

@@ -36,9 +36,6 @@ foreach flop $scan_flops {
 }
 set core_area [expr {($cell_area + $scan_area + $macro_area) / $target_utilization}]
 
-# Die of 3:2 whose core, inside a fixed margin, has that area: with die height
-# H, (a H - 2 m) (H - 2 m) = core area. The core is then snapped to whole rows
-# and sites.
 foreach lib [$db getLibs] {
   if {[set site_object [$lib findSite $site]] ne "NULL"} {
     break
@@ -46,13 +43,29 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site_object getWidth]) / $dbu}]
 set row_height [expr {double([$site_object getHeight]) / $dbu}]
-set a $die_aspect
 set m $core_margin
-set die_height [expr {(2 * $m * ($a + 1) + sqrt(4 * $m * $m * ($a + 1) * ($a + 1) - 4 * $a * (4 * $m * $m - $core_area))) / (2 * $a)}]
-set core_height [expr {round(($die_height - 2 * $m) / $row_height) * $row_height}]
-set core_width [expr {round(($a * $die_height - 2 * $m) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $m}]
-set die_height [expr {$core_height + 2 * $m}]
+
+if {[info exists die_size]} {
+  # A die given by the settings, whose core must hold whole rows and sites
+  lassign $die_size die_width die_height
+  set core_width [expr {$die_width - 2 * $m}]
+  set core_height [expr {$die_height - 2 * $m}]
+  foreach {length step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($length / $step - round($length / $step)) > 1e-6} {
+      error "die $die_width x $die_height um: core side $length is not a whole number of $step um steps"
+    }
+  }
+} else {
+  # Die of 3:2 whose core, inside a fixed margin, has that area: with die height
+  # H, (a H - 2 m) (H - 2 m) = core area. The core is then snapped to whole rows
+  # and sites.
+  set a $die_aspect
+  set die_height [expr {(2 * $m * ($a + 1) + sqrt(4 * $m * $m * ($a + 1) * ($a + 1) - 4 * $a * (4 * $m * $m - $core_area))) / (2 * $a)}]
+  set core_height [expr {round(($die_height - 2 * $m) / $row_height) * $row_height}]
+  set core_width [expr {round(($a * $die_height - 2 * $m) / $site_width) * $site_width}]
+  set die_width [expr {$core_width + 2 * $m}]
+  set die_height [expr {$core_height + 2 * $m}]
+}
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
@@ -228,6 +241,15 @@ channel_blockage $block [dict get $boxes b0] [dict get $boxes b1]
 channel_blockage $block [dict get $boxes b2] [dict get $boxes b3]
 channel_blockage $block [dict get $boxes leg1] [dict get $boxes leg2]
 channel_blockage $block [dict get $boxes leg3] [dict get $boxes b0]
+
+# The store's east pins face set A across the trajectory's logic. Where that
+# gap is too narrow for logic (the compact die leaves 27.5 um) it is a pin
+# channel as well, along the store's whole pin edge: with logic below set A
+# the router ran out of M6 tracks over the store's lowest pins.
+if {[lindex [dict get $boxes a0] 0] - [lindex [dict get $boxes ram2] 2] < $max_channel_gap} {
+  set store_pins [dict get $boxes ram2]
+  channel_blockage $block $store_pins [lreplace [dict get $boxes a0] 1 1 [lindex $store_pins 1]]
+}
 
 # Taps, with rows cut around the macros
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

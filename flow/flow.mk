@@ -5,11 +5,13 @@ PNR_RESULTS ?= build/pnr
 PNR_NETLIST ?= build/synth/labasa_pnc.v
 PNR_SDC ?= constraints/func.sdc
 PNR_THREADS ?= 8
-export PLATFORM_BUILD PNR_RESULTS PNR_NETLIST PNR_SDC
+# A derivative's own settings file, empty for releases 1.0 to 1.4
+PNR_VARIANT ?=
+export PLATFORM_BUILD PNR_RESULTS PNR_NETLIST PNR_SDC PNR_VARIANT
 
 SEVEN_LAYER := $(PLATFORM_BUILD)/asap7_tech_1x_201209.lef
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
-PNR_COMMON := flow/settings.tcl $(PNR_TOOL_SETTINGS)
+PNR_COMMON := flow/settings.tcl $(PNR_TOOL_SETTINGS) $(PNR_VARIANT)
 PNR_CONSTRAINTS := $(PNR_SDC) $(wildcard constraints/*.sdc)
 
 .PHONY: seven-layer test-seven-layer floorplan place check-floorplan

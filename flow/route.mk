@@ -26,7 +26,11 @@ CLOCK_MAX_SLEW ?=
 $(PNR_RESULTS)/cts.odb: flow/cts.tcl flow/scan_order.tcl flow/scan_flops.tcl $(PNR_CORNERS) $(PNR_COMMON) $(PNR_CONSTRAINTS) $(PNR_RESULTS)/placed.odb
 	$(PNR_RUN) -log $(PNR_RESULTS)/cts.log flow/cts.tcl
 
-$(PNR_RESULTS)/route.odb: flow/route.tcl flow/extract.tcl $(PNR_CORNERS) $(PNR_COMMON) $(PNR_CONSTRAINTS) $(PNR_RESULTS)/cts.odb
+# The route stage starts from the clock tree, or from a stage that follows it
+ROUTE_START ?= $(PNR_RESULTS)/cts.odb
+export ROUTE_START
+
+$(PNR_RESULTS)/route.odb: flow/route.tcl flow/extract.tcl $(PNR_CORNERS) $(PNR_COMMON) $(PNR_CONSTRAINTS) $(ROUTE_START)
 	$(PNR_RUN) -log $(PNR_RESULTS)/route.log flow/route.tcl
 
 # Also writes the final DEF, netlist and the parasitics of both corners

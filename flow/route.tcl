@@ -1,6 +1,6 @@
 # Global and detailed routing, antennas and fill
 source flow/settings.tcl
-read_db $result_dir/cts.odb
+read_db [setting ROUTE_START $result_dir/cts.odb]
 source flow/corners.tcl
 set ::clock_tree_built 1
 source $sdc_file
@@ -8,7 +8,9 @@ add_shift_mode
 
 # Global route. Without -allow_congestion any overflow left stops the stage,
 # after the congestion report is written.
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -congestion_report_file $result_dir/congestion.rpt -verbose
 
 estimate_parasitics -global_routing

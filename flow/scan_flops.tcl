@@ -190,3 +190,41 @@ proc clock_domain {sources} {
   }
   return clk
 }
+
+# Flops on each strip of the chain order, within one of each other. Where the
+# positions of a room clock's flops in the order are given, the strip that
+# holds the middle of them is one of the short ones, so that a later register
+# of that clock can join its chain, and the other short strips go last.
+proc strip_targets {flop_count chains room_positions} {
+  set targets {}
+  for {set strip 0} {$strip < $chains} {incr strip} {
+    lappend targets [expr {round(($strip + 1) * double($flop_count) / $chains) - round($strip * double($flop_count) / $chains)}]
+  }
+  if {![llength $room_positions] || $flop_count % $chains == 0} {
+    return $targets
+  }
+  set middle [lindex $room_positions [expr {[llength $room_positions] / 2}]]
+  set long [expr {$flop_count / $chains + 1}]
+  set short_count [expr {$chains - $flop_count % $chains}]
+  for {set room 0} {$room < $chains} {incr room} {
+    set shorts [list $room]
+    for {set strip [expr {$chains - 1}]} {[llength $shorts] < $short_count} {incr strip -1} {
+      if {$strip != $room} {
+        lappend shorts $strip
+      }
+    }
+    set trial {}
+    set start 0
+    for {set strip 0} {$strip < $chains} {incr strip} {
+      lappend trial [expr {$strip in $shorts ? $long - 1 : $long}]
+      if {$strip < $room} {
+        incr start [lindex $trial end]
+      }
+    }
+    if {$middle >= $start && $middle < $start + [lindex $trial $room]} {
+      puts "scan chains: strip $room holds the middle of the room clock's flops and has room for one more"
+      return $trial
+    }
+  }
+  error "no short strip holds the middle of the room clock's flops"
+}

@@ -295,12 +295,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend tails [chain_tail $block $chain]
 }
 
+# Flops a strip, with room on the chain of the room clock's piece
+set room_positions {}
+set position 0
+foreach unit $ordered {
+  foreach flop [dict get $unit members] {
+    if {[dict get $unit domain] eq $scan_room_clock} {
+      lappend room_positions $position
+    }
+    incr position
+  }
+}
+set targets [strip_targets $flop_count $scan_chains $room_positions]
+
 # Stitch again: each strip of the order is one chain
 set index 0
 set dropped {}
 for {set strip 0} {$strip < $scan_chains} {incr strip} {
   set chain [lindex $chain_order $strip 1]
-  set target [expr {round(($strip + 1) * double($flop_count) / $scan_chains) - round($strip * double($flop_count) / $scan_chains)}]
+  set target [lindex $targets $strip]
   set members {}
   set count 0
   while {$count < $target && $index < [llength $ordered]} {

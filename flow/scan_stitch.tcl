@@ -108,10 +108,23 @@ dict for {domain members} $other_domains {
 }
 set units $ordered
 
+# Flops a strip, with room on the chain of the room clock's piece
+set room_positions {}
+set position 0
+foreach unit $units {
+  foreach flop [lindex $unit 2] {
+    if {[lindex $unit 3] eq $scan_room_clock} {
+      lappend room_positions $position
+    }
+    incr position
+  }
+}
+set targets [strip_targets $flop_count $scan_chains $room_positions]
+
 set index 0
 for {set strip 0} {$strip < $scan_chains} {incr strip} {
   set chain [lindex $chain_order $strip 1]
-  set target [expr {round(($strip + 1) * double($flop_count) / $scan_chains) - round($strip * double($flop_count) / $scan_chains)}]
+  set target [lindex $targets $strip]
   set members {}
   set count 0
   while {$count < $target && $index < [llength $units]} {

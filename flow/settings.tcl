@@ -34,6 +34,8 @@ foreach master $macro_masters {
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
+# Share of each layer's tracks that global routing leaves to detailed routing
+set route_adjustments [list $min_routing_layer-$max_routing_layer 0.25]
 
 # Timing views: slow corner (SS, 0.63 V, 100 C), the thresholds that
 # synthesis maps to
@@ -63,6 +65,9 @@ set bank_channel 12.0
 # Macros placed back to back touch their edge obstructions, which breaks metal spacing
 set back_to_back_gap 0.2
 set clock_pin_gap 6.0
+# A gap between macros up to this wide, with pins facing it, is a pin channel
+set max_channel_gap 30.0
+set pin_channels 7
 set horizontal_pin_layer M4
 set vertical_pin_layer M5
 
@@ -72,6 +77,8 @@ set tap_distance 25
 
 # Scan
 set scan_chains 16
+# A clock whose piece of the chains is left one flop short, or none
+set scan_room_clock ""
 set scan_master_map {DFFHQNx SDFHx}
 set sync_pattern {sync}
 set reset_sync_pattern {reset}
@@ -99,3 +106,8 @@ set m7_strap [list width 0.544 pitch [expr {50.0 / 7}]]
 set v6_cut_pitch {0.34 0.08}
 set bump_pitch 50.0
 set bump_pad 16.0
+
+# A derivative's settings replace those above
+if {[setting PNR_VARIANT ""] ne ""} {
+  source [setting PNR_VARIANT ""]
+}

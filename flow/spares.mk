@@ -15,7 +15,7 @@ export SPARE_PNR_RESULTS := $(SPARE_PNR)
 # neighbour's path more than 1 ps moves in the next round. Also written: the
 # DEF, the netlist, the parasitics of both corners and spares.rpt.
 SPARE_ROUNDS ?= 12
-SPARE_SCRIPTS := flow/spares.tcl flow/spares_route.tcl flow/splice_def.py flow/spares_final.tcl flow/spare_paths.tcl
+SPARE_SCRIPTS := flow/spares.tcl flow/spare_clusters.tcl flow/spares_route.tcl flow/splice_def.py flow/spares_final.tcl flow/spare_paths.tcl
 
 $(SPARE_PNR)/final.odb: $(SPARE_SCRIPTS) flow/extract.tcl $(PNR_CORNERS) $(PNR_COMMON) $(PNR_CONSTRAINTS) $(ECO_PNR)/final.odb
 	rm -rf $(SPARE_PNR)
