@@ -15,7 +15,8 @@ COMPACT_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) PNR_RESULTS=$(COMPACT_PN
   PIN_TABLE=doc/pins_compact.rst PIN_TABLE_TARGET=compact-pin-table
 
 .PHONY: compact-place compact-check-floorplan compact-early compact-equiv-placed compact-layout compact-gds \
-  compact-power-sources compact-pin-table compact-checks compact-compare-models compact-picture compact-design
+  compact-power-sources compact-pin-table compact-checks compact-compare-models compact-picture compact-design \
+  compact-hold-buffers compact-floorplan-bad
 
 # Spare clusters go in once the clock tree stage has stitched the chains again
 $(COMPACT_PNR)/spares.odb: flow/place_spares.tcl flow/spare_clusters.tcl $(PNR_COMMON) flow/compact.tcl $(COMPACT_PNR)/cts.odb
@@ -38,7 +39,7 @@ compact-layout: $(METAL_BUILD)/synth.done
 	$(COMPACT_MAKE) final
 
 compact-gds: compact-layout
-	$(COMPACT_MAKE) -o $(COMPACT_PNR)/final.odb gds
+	$(COMPACT_MAKE) gds
 
 compact-power-sources: compact-place
 	$(COMPACT_MAKE) power-sources
@@ -75,3 +76,31 @@ compact-design: $(METAL_SRC)/applied
 compact-picture: compact-layout
 	$(KLAYOUT_PYTHON) flow/picture.py --def $(COMPACT_PNR)/labasa_pnc.def $(addprefix --lef ,$(LAYOUT_LEFS)) \
 	  --mark 'spare_*' --out doc/layout_compact.png
+
+# Hold buffers by the kind of path they pad
+compact-hold-buffers: compact-layout
+	$(COMPACT_MAKE) -o $(COMPACT_PNR)/final.odb hold-buffers HOLD_BUFFERS_REPORT=$(COMPACT_BUILD)/checks/hold_buffers.txt
+
+# The floorplan check with the derivative's settings must fail on release
+# 1.1's layout (die, utilization, seven channels, no room on the lite_clk
+# chain) and on a copy of the derivative's layout without the blockage of the
+# channel between the store and set A
+COMPACT_BAD_DIR := $(COMPACT_BUILD)/negative
+
+compact-floorplan-bad: compact-layout final
+	mkdir -p $(COMPACT_BAD_DIR)
+	awk '/^BLOCKAGES/ { sub(/[0-9]+/, $$2 - 1) } /SOFT RECT \( 124188 75816 \)/ { found = 1; next } { print } \
+	  END { exit !found }' $(COMPACT_PNR)/labasa_pnc.def > $(COMPACT_BAD_DIR)/no_store_channel.def
+	status=0; \
+	CHECK_FLOORPLAN_DEF=build/pnr/labasa_pnc.def PNR_RESULTS=build/pnr PNR_VARIANT=flow/compact.tcl \
+	  $(OPENROAD) -no_init -no_splash -exit checks/check_floorplan.tcl \
+	  > $(COMPACT_BAD_DIR)/release_1.1.txt 2>&1 && status=1; \
+	for part in utilization outline keep-outs "scan chains"; do \
+	  grep -q "^FAIL  $$part:" $(COMPACT_BAD_DIR)/release_1.1.txt || { echo "FAIL  $$part passed on release 1.1's layout"; status=1; }; \
+	done; \
+	CHECK_FLOORPLAN_DEF=$(COMPACT_BAD_DIR)/no_store_channel.def PNR_RESULTS=$(COMPACT_PNR) PNR_VARIANT=flow/compact.tcl \
+	  $(OPENROAD) -no_init -no_splash -exit checks/check_floorplan.tcl > $(COMPACT_BAD_DIR)/no_store_channel.txt 2>&1 && status=1; \
+	grep -q "^FAIL  keep-outs: .* 7 of 8 pin channels" $(COMPACT_BAD_DIR)/no_store_channel.txt \
+	  || { echo "FAIL  keep-outs passed without the store channel's blockage"; status=1; }; \
+	grep -h "^FAIL" $(COMPACT_BAD_DIR)/release_1.1.txt $(COMPACT_BAD_DIR)/no_store_channel.txt; \
+	[ $$status -eq 0 ] && echo "PASS  compact-floorplan-bad: the check failed on both bad layouts"
