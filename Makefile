@@ -47,7 +47,7 @@ check-model: check-cases
 unit-front:
 	JOBS=$(THREADS) tests/unit/front/run_front.sh
 
-unit: unit-control unit-fft unit-front unit-store-reset unit-twiddle
+unit: unit-control unit-fft unit-front unit-store-reset unit-twiddle unit-interp-lead unit-bin-out-reset
 
 # Top-level bench, coverage and mutants through sign-off's function group
 bench:
@@ -68,7 +68,8 @@ ci:
 	$(MAKE) -j 3 ci-function ci-release ci-compact THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS)
 
 ci-function:
-	$(MAKE) -j 1 check-model unit-fft unit-store-reset unit-twiddle test-seven-layer bench metal-bench sim-bench \
+	$(MAKE) -j 1 check-model unit-fft unit-store-reset unit-twiddle unit-interp-lead unit-bin-out-reset test-seven-layer \
+	  bench metal-bench sim-bench \
 	  eco-sim-bench metal-sim-bench eco-unit-control metal-unit-control spares-design metal-design compact-design
 
 ci-release:

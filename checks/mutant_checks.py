@@ -59,6 +59,10 @@ def bench_result(code, log):
     return "fail" if ends[-1].startswith("BENCH FAIL") else None
 
 
+def rtl_folder(mutant):
+    return mutant.get("rtl", args.rtl)
+
+
 def file_list(mutant, rtl, path):
     with open(path, "w") as stream:
         for entry in mutant["files"]:
@@ -74,7 +78,7 @@ def unit(mutant, folder, copy):
     for parallelism in mutant.get("parallelism") or [None]:
         suffix = f"_p{parallelism}" if parallelism else ""
         label = f"FFT_PAR={parallelism} " if parallelism else ""
-        for design, rtl in (("rtl", args.rtl), ("mutated", copy)):
+        for design, rtl in (("rtl", rtl_folder(mutant)), ("mutated", copy)):
             files = os.path.join(folder, f"{design}.f")
             file_list(mutant, rtl, files)
             wanted = "pass" if design == "rtl" else "fail"
@@ -125,67 +129,82 @@ def verdict(mutant, what, result, wanted, seconds, log):
     return False
 
 
-# A proof mutant holds when the check, added to its copy, is proved at every parallelism. A failed,
-# cut-off or broken proof fails.
+# A proof mutant holds when the check, added to its copy, is proved at every parallelism, and the same check
+# holds on the unmutated RTL. A failed, cut-off or broken proof fails. The check and what the description drops
+# go into check_in, one of the files (the mutated file unless named), so that a harness can hold the check.
 def proof(mutant, folder, copy):
     for key in ("check", "files", "top"):
         if key not in mutant:
             raise mutant_copy.MutationError(f"{mutant['name']}: a proof without {key}")
-
-    # The copy with the check before the module's end, and without what the description drops
-    target = os.path.join(copy, os.path.relpath(mutant["file"], "rtl"))
-    text = open(target).read()
-    if "drop" in mutant:
-        text, _ = mutant_copy.replace_once(text, mutant["drop"], "\n", f"{mutant['name']}: {target}")
-    end = text.rfind("endmodule")
-    if end < 0:
-        raise mutant_copy.MutationError(f"{mutant['name']}: no endmodule in {target}")
-    text = text[:end] + mutant["check"].lstrip("\n") + "\n" + text[end:]
-    checked = os.path.join(folder, "checked")
-    os.makedirs(checked, exist_ok=True)
-    with open(os.path.join(checked, os.path.basename(target)), "w") as stream:
-        stream.write(text)
-
-    sources = []
-    for entry in mutant["files"]:
-        if os.path.abspath(entry) == os.path.abspath(mutant["file"]):
-            sources.append(os.path.join(checked, os.path.basename(target)))
-        elif entry.startswith("rtl/"):
-            sources.append(os.path.join(copy, os.path.relpath(entry, "rtl")))
-        else:
-            sources.append(entry)
-    boxes = mutant.get("boxes", [])
-    names = [os.path.basename(path) for path in sources + boxes]
-    if len(set(names)) != len(names):
-        raise mutant_copy.MutationError(f"{mutant['name']}: two proof files of one name in {names}")
+    check_in = mutant.get("check_in", mutant["file"])
+    if check_in not in mutant["files"]:
+        raise mutant_copy.MutationError(f"{mutant['name']}: {check_in} is not among the proof files")
 
     proved = True
-    for parallelism in mutant.get("parallelism") or [None]:
-        name = f"proof_p{parallelism}" if parallelism else "proof"
-        parameter = f" -G FFT_PAR={parallelism}" if parallelism else ""
-        job = os.path.join(folder, name + ".sby")
-        with open(job, "w") as stream:
-            stream.write("[options]\nmode prove\n\n[engines]\nabc pdr\n\n[script]\n")
-            for box in boxes:
-                stream.write(f"read_verilog -lib {os.path.basename(box)}\n")
-            stream.write(f"read_slang --top {mutant['top']}{parameter} "
-                         + " ".join(os.path.basename(path) for path in sources) + "\n")
-            # Macros are cut: their read data is free in every cycle
-            stream.write(f"prep -top {mutant['top']}\ncutpoint -blackbox\nsetundef -anyseq -undriven\n\n[files]\n")
-            for path in sources + boxes:
-                stream.write(os.path.abspath(path) + "\n")
-        log = os.path.join(folder, name + ".log")
-        code, seconds = run([args.sby, "-f", "-d", name, os.path.basename(job)], log, cwd=folder)
-        done = [line for line in open(log, errors="replace") if " DONE (" in line]
-        label = f"FFT_PAR={parallelism} " if parallelism else ""
-        if code == 0 and done and "DONE (PASS" in done[-1]:
-            report(f"  ok    {mutant['name']}: {label}check proved from reset ({seconds:.1f} s)")
-        elif done and "DONE (FAIL" in done[-1]:
-            report(f"  FAIL  {mutant['name']}: {label}check fails, the mutation shows ({seconds:.1f} s), see {log}")
-            proved = False
-        else:
-            report(f"  FAIL  {mutant['name']}: {label}no proof ({seconds:.1f} s), see {log}")
-            proved = False
+    for design, rtl in (("mutated", copy), ("rtl", rtl_folder(mutant))):
+        # The check before the module's end, without what the description drops
+        source = os.path.join(rtl, os.path.relpath(check_in, "rtl")) if check_in.startswith("rtl/") else check_in
+        text = open(source).read()
+        if "drop" in mutant:
+            text, _ = mutant_copy.replace_once(text, mutant["drop"], "\n", f"{mutant['name']}: {source}")
+        end = text.rfind("endmodule")
+        if end < 0:
+            raise mutant_copy.MutationError(f"{mutant['name']}: no endmodule in {source}")
+        text = text[:end] + mutant["check"].lstrip("\n") + "\n" + text[end:]
+        checked = os.path.join(folder, f"checked_{design}")
+        os.makedirs(checked, exist_ok=True)
+        with open(os.path.join(checked, os.path.basename(source)), "w") as stream:
+            stream.write(text)
+
+        sources = []
+        for entry in mutant["files"]:
+            if entry == check_in:
+                sources.append(os.path.join(checked, os.path.basename(source)))
+            elif entry.startswith("rtl/"):
+                sources.append(os.path.join(rtl, os.path.relpath(entry, "rtl")))
+            else:
+                sources.append(entry)
+        boxes = mutant.get("boxes", [])
+        names = [os.path.basename(path) for path in sources + boxes]
+        if len(set(names)) != len(names):
+            raise mutant_copy.MutationError(f"{mutant['name']}: two proof files of one name in {names}")
+
+        for parallelism in mutant.get("parallelism") or [None]:
+            name = f"proof_{design}_p{parallelism}" if parallelism else f"proof_{design}"
+            parameter = f" -G FFT_PAR={parallelism}" if parallelism else ""
+            job = os.path.join(folder, name + ".sby")
+            with open(job, "w") as stream:
+                stream.write("[options]\nmode prove\n")
+                # Derived and gated clocks need each clock as a signal
+                if mutant.get("multiclock"):
+                    stream.write("multiclock on\n")
+                stream.write("\n[engines]\nabc pdr\n\n[script]\n")
+                for box in boxes:
+                    stream.write(f"read_verilog -lib {os.path.basename(box)}\n")
+                stream.write(f"read_slang --top {mutant['top']}{parameter} "
+                             + " ".join(os.path.basename(path) for path in sources) + "\n")
+                stream.write(f"prep -top {mutant['top']}\n")
+                # The clock conversion would leave the x bits of shifts and tables, so the words are mapped
+                # to gates before undefined bits are made free
+                if mutant.get("multiclock"):
+                    stream.write("memory_map\nopt_clean\ntechmap\nopt -fast\n")
+                # Macros are cut: their read data is free in every cycle
+                stream.write("cutpoint -blackbox\nsetundef -anyseq -undriven\n\n[files]\n")
+                for path in sources + boxes:
+                    stream.write(os.path.abspath(path) + "\n")
+            log = os.path.join(folder, name + ".log")
+            code, seconds = run([args.sby, "-f", "-d", name, os.path.basename(job)], log, cwd=folder)
+            done = [line for line in open(log, errors="replace") if " DONE (" in line]
+            label = f"FFT_PAR={parallelism} " if parallelism else ""
+            where = "the mutated copy" if design == "mutated" else "the RTL"
+            if code == 0 and done and "DONE (PASS" in done[-1]:
+                report(f"  ok    {mutant['name']}: {label}check proved from reset on {where} ({seconds:.1f} s)")
+            elif done and "DONE (FAIL" in done[-1]:
+                report(f"  FAIL  {mutant['name']}: {label}check fails on {where} ({seconds:.1f} s), see {log}")
+                proved = False
+            else:
+                report(f"  FAIL  {mutant['name']}: {label}no proof on {where} ({seconds:.1f} s), see {log}")
+                proved = False
     return proved
 
 
@@ -207,7 +226,7 @@ for mutant in mutants:
     try:
         os.makedirs(folder, exist_ok=True)
         copy = os.path.join(folder, "rtl")
-        target, line = mutant_copy.make_copy(mutant, args.rtl, copy)
+        target, line = mutant_copy.make_copy(mutant, rtl_folder(mutant), copy)
         report(f"{mutant['name']}: {mutant['method']}, {target} line {line}")
         if mutant["method"] == "unit":
             good = unit(mutant, folder, copy)

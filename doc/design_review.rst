@@ -744,6 +744,24 @@ says what has run and what has not.
    * - I14
      - A second draw of sign-off's mutants (seed 2) leaves 15, 91, 101 and 108 alive, outside the change.
      - Minor
-     - None yet; the default draw that sign-off judges leaves only M1 to M3's three.
-     - ``signoff run`` with the function group and ``--seed 2`` on the patched design.
-     - Open: no better test was written for them in this release.
+     - No RTL change. Mutant 15 gates the AXI4-Lite handshakes and ``irq`` with the pin alone in ``u_reset_lite``,
+       and 101 holds the trajectory's clock gate open. Neither shows at the ports, so each has a property proof
+       (abc pdr, with the clocks as signals). In 15 a ``rst_n`` of the specified length, with ``lite_phase``
+       toggling, has cleared every register behind those outputs before the lite reset ends. In 101 each register
+       on the gated clock loads under a condition that the unmutated enable contains, or is a pipeline stage read
+       only while ``stage_valid`` marks it. The equivalence checker found 15 different at the handshakes, since it
+       takes neither ``lite_phase`` nor the reset's length, and gave no answer on the trajectory for 101.
+       Mutants 91 and 108 show at their units' ports and get new benches. With the first group's points late, 91
+       starts the slot read before they arrive. In the block they come 30 cycles after the start, inside the
+       64-cycle lead, so the interpolator bench delays them by up to 250 cycles and requires the read to wait and
+       every phasor to match. 108 raises ``m_axis_tlast``, with ``m_axis_tvalid`` low, at a core reset that meets
+       beat 1023 waiting, for one cycle or, after a one-cycle reset, until the next beat. The bin output bench
+       resets the unit there for one to four cycles and requires the stream outputs at 0 after every reset edge.
+     - ``make mutant-proofs`` on release 1.4's patched copy (``checks/lite_reset_proof.sv``,
+       ``checks/trajectory_proof.sv``, ``pnc_interp_lead_tb`` at FFT_PAR 4 and 8, ``pnc_bin_out_reset_tb``), and
+       its bad inputs. ``make unit-interp-lead`` and ``make unit-bin-out-reset`` run the benches alone, and CI
+       runs them.
+     - Both proofs hold on the mutated copy and on the RTL (1 s and 5 s). They fail on a copy whose ``rst_n`` may
+       rise after one ``clk`` edge (counterexample at step 1) and on one whose gate lacks ``issuing`` and the
+       divider's count (step 3). Both benches pass on the RTL and fail on the mutated copy in both simulators.
+       ``make mutant-proofs`` passes 7 of 7. Sign-off's seed 2 draw was not run again.
