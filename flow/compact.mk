@@ -11,7 +11,7 @@ COMPACT_POWER := signoff/labasa_pnc_compact.power.toml
 COMPACT_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) PNR_RESULTS=$(COMPACT_PNR) \
   PNR_NETLIST=$(METAL_BUILD)/synth/labasa_pnc.v PNR_VARIANT=flow/compact.tcl ROUTE_START=$(COMPACT_PNR)/spares.odb \
   CHECKS_DIR=$(COMPACT_BUILD)/checks VIEWS_DIR=$(COMPACT_BUILD)/views POWER_SOURCES=$(COMPACT_POWER) \
-  RESET_X_RTL=$(METAL_SRC)/rtl EQ_BUILD=$(COMPACT_BUILD)/eq SYNTH_RTL_DIR=$(METAL_SRC)/rtl \
+  RESET_X_RTL=$(METAL_SRC)/rtl EQ_BUILD=$(COMPACT_BUILD)/eq SYNTH_RTL_DIR=$(METAL_SRC)/rtl EQ_STAGES=$(METAL_BUILD)/synth/stages \
   PIN_TABLE=doc/pins_compact.rst PIN_TABLE_TARGET=compact-pin-table
 
 .PHONY: compact-place compact-check-floorplan compact-early compact-equiv-placed compact-layout compact-gds \
