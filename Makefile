@@ -30,7 +30,8 @@ include tests/unit/control/control.mk
 include tests/unit/fft/fft.mk
 
 .PHONY: ci ci-function ci-release ci-compact signoff release-inputs release-1.1 release-1.2 release-1.3 release-1.4 \
-  release-2.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 signoff-release-1.4 signoff-release-2.0 cases check-cases check-model unit unit-front bench early clean
+  release-2.0 compare-release-2.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 signoff-release-1.4 \
+  signoff-release-2.0 cases check-cases check-model unit unit-front bench early clean
 
 # Model and vectors
 cases:
@@ -92,7 +93,7 @@ SIGNOFF_THREADS ?= 4
 SIGNOFF_JOBS ?= 6
 signoff:
 	$(MAKE) -j $(SIGNOFF_JOBS) signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 signoff-release-1.4 \
-	  signoff-release-2.0
+	  signoff-release-2.0 compare-release-2.0
 
 # Shared by the chains below, so made once ahead of them
 release-inputs:
@@ -112,6 +113,10 @@ release-1.4: release-1.3
 
 release-2.0: release-inputs
 	$(MAKE) -j 1 compact-gds compact-checks
+
+# Release 2.0's timing models against release 1.4's, once both are built
+compare-release-2.0: release-1.4 release-2.0
+	$(MAKE) -j 1 compact-compare-models
 
 signoff-release-1.1: release-1.1
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/labasa_pnc

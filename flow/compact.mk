@@ -58,11 +58,11 @@ compact-checks: compact-gds $(METAL_SRC)/applied
 	  rm -rf $(COMPACT_BUILD)/views; \
 	fi
 	$(COMPACT_MAKE) -o $(COMPACT_PNR)/final.odb -o $(COMPACT_PNR)/labasa_pnc.gds $(COMPACT_CHECKS)
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) compact-compare-models
 
-# The derivative's timing models against release 1.4's, arc by arc. Every arc
-# moves with a new layout, so this lists each move for the modem top and fails
-# only where an arc or a pin is missing from one of them.
+# The derivative's timing models against release 1.4's, arc by arc, both sets
+# of views as built. Every arc moves with a new layout, so this lists each move
+# for the modem top and fails only where an arc or a pin is missing from one of
+# them.
 compact-compare-models:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) compare-models MODELS_BEFORE=$(METAL_BUILD)/views \
 	  MODELS_AFTER=$(COMPACT_BUILD)/views MODELS_COMPARE_DIR=$(COMPACT_BUILD)/checks/compare_models \
