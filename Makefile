@@ -20,6 +20,7 @@ include eco/idle/idle.mk
 include flow/compact.mk
 include flow/spares.mk
 include checks/metal_checks.mk
+include checks/compact_drc.mk
 include checks/checks.mk
 include checks/hold_correlation.mk
 include checks/mutants.mk

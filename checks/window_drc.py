@@ -1,4 +1,5 @@
 # The kit's DRC deck on single windows of the final layout, against the same windows of a reference layout
+# or, for a new layout, against the classes that sign-off's own windows show
 import argparse
 import math
 import os
@@ -74,6 +75,37 @@ class Instance:
         return f"{self.name} ({self.master})"
 
 
+class BoxIndex:
+    """Boxes sorted into square bins, to find those that touch a given box."""
+
+    def __init__(self, boxes, limit=None):
+        self.boxes = list(boxes)
+        self.limit = limit
+        self.size = max([max(box.width(), box.height()) for box in self.boxes] + [1])
+        if limit is not None:
+            self.size = max(1, min(self.size, max(limit.width(), limit.height()) // 16))
+        self.bins = {}
+        for number, box in enumerate(self.boxes):
+            for key in self.keys(box):
+                self.bins.setdefault(key, []).append(number)
+
+    def keys(self, box):
+        left, bottom, right, top = box.left, box.bottom, box.right, box.top
+        if self.limit is not None:
+            left, bottom = max(left, self.limit.left), max(bottom, self.limit.bottom)
+            right, top = min(right, self.limit.right), min(top, self.limit.top)
+        for x in range(left // self.size, right // self.size + 1):
+            for y in range(bottom // self.size, top // self.size + 1):
+                yield x, y
+
+    def touching(self, box):
+        """The numbers of the boxes that touch box, in their order."""
+        numbers = set()
+        for key in self.keys(box):
+            numbers.update(self.bins.get(key, ()))
+        return [number for number in sorted(numbers) if self.boxes[number].touches(box)]
+
+
 def read_instances(path, units, dbu, outlines, boxes):
     """The DEF's placed components whose outline touches one of the boxes, a list for each box."""
     scale = 1.0 / (units * dbu)
@@ -90,6 +122,7 @@ def read_instances(path, units, dbu, outlines, boxes):
         shapes[master] = db.Box(left, bottom, left + round(width / dbu), bottom + round(height / dbu))
 
     found = [[] for _ in boxes]
+    index = BoxIndex(boxes)
     declared = None
     count = 0
     statement = ""
@@ -123,10 +156,8 @@ def read_instances(path, units, dbu, outlines, boxes):
             turned = db.Trans(ORIENTATIONS[place.group(3)]) * shapes[master]
             corner = db.Vector(to_dbu(int(place.group(1))) - turned.left, to_dbu(int(place.group(2))) - turned.bottom)
             outline = turned.moved(corner)
-            for index, box in enumerate(boxes):
-                if outline.touches(box):
-                    found[index].append(Instance(name, master, outline,
-                                                 db.Trans(ORIENTATIONS[place.group(3)], corner)))
+            for number in index.touching(outline):
+                found[number].append(Instance(name, master, outline, db.Trans(ORIENTATIONS[place.group(3)], corner)))
     if declared is None:
         raise ValueError(f"no COMPONENTS in {path}")
     if count != declared:
@@ -237,7 +268,7 @@ def main():
     kit_deck = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/drc/asap7.lydrc")
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True, help="the final layout")
-    parser.add_argument("--reference", action="append", required=True,
+    parser.add_argument("--reference", action="append", default=[],
                         help="a layout whose violations are not new; may be given more than once")
     parser.add_argument("--def", dest="def_file", required=True,
                         help="the final layout's DEF, for the die and the placed cells")
@@ -246,6 +277,9 @@ def main():
                         help="the cells' layouts, as merged into the final layout")
     parser.add_argument("--window", action="append", default=[], help="C,R: column and row from the die's lower left")
     parser.add_argument("--windows", help="file of windows, one 'C R' or '(C,R)' a line")
+    parser.add_argument("--calibration",
+                        help="without --reference: file of windows that sign-off's own draw checked and passed on the "
+                             "final layout; they are run the same way, and their marks' classes are the bar")
     parser.add_argument("--window-size", type=float, default=10.0, help="about this many um, as sign-off divides the die")
     parser.add_argument("--deck", default=kit_deck)
     parser.add_argument("--klayout", default="klayout")
@@ -269,39 +303,61 @@ def main():
         sys.exit(1)
 
     # Windows
-    texts = list(args.window)
-    if args.windows:
+    def read_list(path):
         try:
-            lines = open(args.windows).read().splitlines()
+            lines = open(path).read().splitlines()
         except OSError as error:
-            fail(f"cannot read {args.windows}: {error}")
+            fail(f"cannot read {path}: {error}")
+        found = []
         for line in lines:
             line = line.split("#")[0].strip()
             if not line:
                 continue
             pairs = re.findall(r"\(\s*(\d+)\s*,\s*(\d+)\s*\)", line)
             if pairs and re.fullmatch(r"(\(\s*\d+\s*,\s*\d+\s*\)\s*)+", line):
-                texts += [f"{column},{row}" for column, row in pairs]
+                found += [f"{column},{row}" for column, row in pairs]
             elif re.fullmatch(r"\d+\s+\d+", line):
-                texts.append(",".join(line.split()))
+                found.append(",".join(line.split()))
             else:
-                fail(f"{args.windows}: cannot read the line {line!r}")
+                fail(f"{path}: cannot read the line {line!r}")
+        return found
+
+    def to_windows(texts):
+        found = []
+        for text in texts:
+            match = re.fullmatch(r"\(?\s*(\d+)\s*[, ]\s*(\d+)\s*\)?", text.strip())
+            if not match:
+                fail(f"cannot read the window {text!r}")
+            window = (int(match.group(1)), int(match.group(2)))
+            if window[0] >= grid.columns or window[1] >= grid.rows:
+                fail(f"window ({window[0]},{window[1]}) is off the die's {grid.columns} x {grid.rows} windows")
+            if window not in found:
+                found.append(window)
+        return found
+
+    texts = list(args.window)
+    if args.windows:
+        texts += read_list(args.windows)
     try:
         grid = WindowGrid(args.def_file, args.window_size)
     except (OSError, ValueError) as error:
         fail(f"no die: {error}")
-    windows = []
-    for text in texts:
-        match = re.fullmatch(r"\(?\s*(\d+)\s*[, ]\s*(\d+)\s*\)?", text.strip())
-        if not match:
-            fail(f"cannot read the window {text!r}")
-        window = (int(match.group(1)), int(match.group(2)))
-        if window[0] >= grid.columns or window[1] >= grid.rows:
-            fail(f"window ({window[0]},{window[1]}) is off the die's {grid.columns} x {grid.rows} windows")
-        if window not in windows:
-            windows.append(window)
+    windows = to_windows(texts)
     if not windows:
         fail("no window given")
+    calibration = []
+    if args.calibration:
+        if args.reference:
+            fail("--calibration stands in for a reference layout and is not taken with --reference")
+        calibration = to_windows(read_list(args.calibration))
+        if not calibration:
+            fail(f"no window in {args.calibration}")
+        both = [window for window in calibration if window in windows]
+        if both:
+            fail(f"{len(both)} windows are both judged and in {args.calibration}: "
+                 + " ".join(f"({column},{row})" for column, row in both))
+    judged = list(windows)
+    windows = judged + calibration
     if not os.path.isfile(args.deck):
         fail(f"no deck {args.deck}")
 
@@ -337,13 +393,13 @@ def main():
     # Placed cells
     try:
         outlines = read_outlines(args.lef)
-        instances = dict(zip(windows, read_instances(args.def_file, grid.units, dbu, outlines, boxes)))
+        instances = dict(zip(judged, read_instances(args.def_file, grid.units, dbu, outlines, boxes[:len(judged)])))
     except (OSError, ValueError) as error:
         fail(f"cannot read the placed cells: {error}")
     cores = {window: grid.box(*window).to_itype(dbu) for window in windows}
     window_masters = {window: {instance.master for instance in instances[window]
-                               if instance.outline.touches(cores[window])} for window in windows}
-    masters = sorted(set().union(*window_masters.values()))
+                               if instance.outline.touches(cores[window])} for window in judged}
+    masters = sorted(set().union(*(window_masters[window] for window in judged)))
 
     # Each master alone, as a flat copy from the cell layouts
     kit = db.Layout()
@@ -441,6 +497,131 @@ def main():
             return owned, f"in {label}, whose master alone has {owned} of the {count}"
         return 0, f"in {label}, whose master alone has no {rule} there"
 
+    # Marks and the placed cells they touch
+    indexes = {}
+
+    def touching_cells(window, mark):
+        if window not in indexes:
+            indexes[window] = BoxIndex([instance.outline for instance in instances[window]],
+                                       boxes[windows.index(window)])
+        return [instances[window][number] for number in indexes[window].touching(mark)]
+
+    # Without a reference the bar is the set of classes that the same clips
+    # show on windows that sign-off's own draw passed. Those are stock classes
+    # or the clip's own, such as latch-up marks of a clip that holds no tap.
+    # A mark of any other class fails unless it is a kit cell's own.
+    if not references:
+        allowed = set()
+        for window in calibration:
+            violations = outcome[(window, "final")][0] or []
+            allowed |= {rule for rule, box in violations if db.Box(*box).touches(cores[window])}
+        table = []
+        summary = []
+        own_table = []
+        details = []
+        failed = []
+        listed_marks = 0
+        for window in windows:
+            name = f"({window[0]},{window[1]})"
+            core = cores[window]
+            violations, error, seconds = outcome[(window, "final")]
+            errors = [f"{name} final: {error}"] if error else []
+            if window in judged:
+                errors += [f"{name} {master} alone: {outcome[('alone', master)][1]}"
+                           for master in sorted(window_masters[window])
+                           if master in drawn and outcome[("alone", master)][1]]
+            if errors:
+                failed.append(window)
+                summary.append(f"{name:<9} {'-':>7} {'-':>7} {'-':>6} {'-':>6}  FAIL      {seconds:.0f}")
+                details += errors
+                continue
+            counts = Counter((rule, box) for rule, box in violations if db.Box(*box).touches(core))
+            rules = by_rule(counts)
+            if window not in judged:
+                summary.append(f"{name:<9} {sum(counts.values()):>7} {'-':>7} {'-':>6} {'-':>6}  sign-off  {seconds:.0f}")
+                table += [f"{name:<9} {rule:<24} {rules[rule]:>7} {'-':>7} {'-':>6} {'-':>6}" for rule in sorted(rules)]
+                continue
+
+            beyond = Counter()
+            own = Counter()
+            own_rules = Counter()
+            reasons = {}
+            unused = {}
+            for (rule, box), count in sorted(counts.items()):
+                if rule in allowed:
+                    continue
+                mark = db.Box(*box)
+                touching = touching_cells(window, mark)
+                owned = 0
+                if not touching:
+                    reason = "in no placed cell"
+                elif len(touching) > 1:
+                    reason = f"touches {len(touching)} cells: " \
+                        + ", ".join(instance.label() for instance in touching[:3]) + (", ..." if len(touching) > 3 else "")
+                elif not mark.inside(touching[0].outline):
+                    reason = f"over the edge of {touching[0].label()}"
+                else:
+                    owned, reason = own_marks(touching[0], rule, mark, count, unused)
+                if owned:
+                    own[(touching[0].master, rule)] += owned
+                    own_rules[rule] += owned
+                if count > owned:
+                    beyond[(rule, box)] = count - owned
+                    reasons[(rule, box)] = reason
+            listed = sum(count for (rule, _), count in counts.items() if rule in allowed)
+            listed_marks += listed
+            if beyond:
+                failed.append(window)
+            summary.append(f"{name:<9} {sum(counts.values()):>7} {listed:>7} {sum(own.values()):>6} "
+                           f"{sum(beyond.values()):>6}  {'FAIL' if beyond else 'PASS':<8}  {seconds:.0f}")
+            beyond_rules = by_rule(beyond)
+            for rule in sorted(rules):
+                table.append(f"{name:<9} {rule:<24} {rules[rule]:>7} {rules[rule] if rule in allowed else 0:>7} "
+                             f"{own_rules[rule]:>6} {beyond_rules[rule]:>6}")
+            for (master, rule), count in sorted(own.items()):
+                own_table.append(f"{name:<9} {master:<24} {rule:<24} {count:>6}")
+            for (rule, box), count in sorted(beyond.items()):
+                corners = ",".join(f"{value * dbu:.4f}" for value in box)
+                details.append(f"{name} {rule} ({corners})" + (f" x{count}" if count > 1 else "")
+                               + f", a class beyond sign-off's windows', fails, {reasons[(rule, box)]}")
+
+        judged_failed = [window for window in failed if window in judged]
+        lines = [f"windows: {len(judged)} judged, {len(judged_failed)} with a mark of a class beyond sign-off's "
+                 f"windows' or without a result",
+                 f"sign-off's windows: {len(calibration)} run for the bar, "
+                 f"{len(failed) - len(judged_failed)} without a result"
+                 + ("" if calibration else ", so every mark that is not a kit cell's own fails"),
+                 f"classes in sign-off's windows: {', '.join(sorted(allowed)) or 'none'}",
+                 f"marks of those classes in the judged windows: {listed_marks}, counted by rule below",
+                 f"deck: {args.deck}",
+                 f"final: {args.gds}",
+                 "reference: none" + (f", the bar is taken from the windows in {args.calibration}"
+                                      if calibration else ""),
+                 f"grid: {grid.columns} x {grid.rows} windows on the die of {args.def_file}, "
+                 f"{grid.step_x / grid.units:.3f} x {grid.step_y / grid.units:.3f} um each",
+                 f"halo: {args.halo:.3f} um, and a violation counts when it touches the window itself",
+                 f"cells: {sum(len(instances[window]) for window in judged)} placed cells around the judged windows, "
+                 f"{len(masters)} masters in them, {len(drawn)} drawn alone from {', '.join(args.cell_gds)}"
+                 + (f", without a layout there: {', '.join(sorted(set(masters) - set(drawn)))}"
+                    if len(drawn) < len(masters) else ""),
+                 f"time: {time.time() - started:.0f} s ({clip_seconds:.0f} s reading and clipping, "
+                 f"{prepare_seconds - clip_seconds:.0f} s reading the placed cells and drawing the masters, "
+                 f"{alone_seconds:.0f} s of deck runs on the masters alone), {args.threads} threads",
+                 "",
+                 f"{'window':<9} {'marks':>7} {'listed':>7} {'own':>6} {'fails':>6}  verdict   deck s"]
+        lines += summary
+        lines += ["", f"{'window':<9} {'rule':<24} {'marks':>7} {'listed':>7} {'own':>6} {'fails':>6}"]
+        lines += table or ["(none)"]
+        lines += ["", "cells' own violations, inside one placed cell and the same on its master alone:",
+                  f"{'window':<9} {'master':<24} {'rule':<24} {'count':>6}"] + (own_table or ["(none)"])
+        lines += ["", "failing violations and errors:"] + (details or ["(none)"])
+        lines.append("WINDOW DRC FAIL" if failed else "WINDOW DRC PASS")
+        with open(report_path, "w") as out:
+            out.write("\n".join(lines) + "\n")
+        print("\n".join(lines[:lines.index("") + 1]))
+        print(lines[-1])
+        sys.exit(1 if failed else 0)
+
     # Sign-off's bar for this kit is no class of error beyond a stock block's, so
     # a new mark of a rule that the reference windows show too is listed but
     # passes, and a new mark of any other rule fails
@@ -486,7 +667,7 @@ def main():
         unused = {}
         for (rule, box), count in sorted(unknown.items()):
             mark = db.Box(*box)
-            touching = [instance for instance in instances[window] if instance.outline.touches(mark)]
+            touching = touching_cells(window, mark)
             owned = 0
             if not touching:
                 reason = "in no placed cell"
