@@ -15,7 +15,9 @@ the routed release 1.2 block) made before the work, and P6 to P11 from a review 
 the stage, worked from the requirements, the plan and the trial run. The run record Release 1.3 gives their runs.
 I1 to I5 come from a review of the release 1.4 change (the idle interrupt as a metal-only fix with the spares)
 made before the work, and I6 to I14 from the plan, the stage and the trial runs of that change. The run record
-Release 1.4 gives their runs. Each serious finding has a test or a run that covers it. Bench runs are named by their
+Release 1.4 gives their runs. D1 to D5 come from a review of the release 2.0 change (release 1.4's function laid
+out anew on the modem top's 243 x 162 um slot) made before the work, and D6 to D10 from its trial layouts and
+sign-off, which the run record Release 2.0 gives. Each serious finding has a test or a run that covers it. Bench runs are named by their
 ``+test=`` argument. All twelve pass in Verilator, through sign-off's bench check, and in the four-state simulator
 (``make sim-bench``). Sign-off's coverage check passes its 90% bars on lines and branches, and its mutant check
 passes with 27 of 30 mutants caught (20 of 20 in the control logic). The four-state reset-only simulation, the scan
@@ -765,3 +767,95 @@ says what has run and what has not.
        rise after one ``clk`` edge (counterexample at step 1) and on one whose gate lacks ``issuing`` and the
        divider's count (step 3). Both benches pass on the RTL and fail on the mutated copy in both simulators.
        ``make mutant-proofs`` passes 7 of 7. Sign-off's seed 2 draw was not run again.
+   * - D1
+     - With release 1.x's rules on the 238.68 um core, ``u_ram_2`` (pins east) ends at x 122.2 and ``u_bank_a0``
+       starts at 149.7. The 27.5 um gap is an eighth pin channel by the floorplan check's rule, with only seven
+       under blockages, and blocking it takes logic rows from a core at 66%.
+     - Serious
+     - The floorplan script blocks any gap under 30 um that pins face (``max_channel_gap``), along the store's
+       whole pin edge, and the check counts the channels against ``pin_channels`` (8 here, 7 on release 1.x). The
+       plan places every macro, states each channel and derives the placement density, 0.70 for 65.2% of the
+       free rows.
+     - ``make compact-check-floorplan`` and the same check on the final layout; ``make compact-floorplan-bad``.
+     - Pass: 8 of 8 channels under blockages on the placed and final layouts. The check fails on the derivative's
+       DEF without the store channel's blockage (7 of 8).
+   * - D2
+     - The floorplan script derives the die from a target utilization and snaps it, so only a setting between
+       0.65777 and 0.65806 gives 243.000 x 162.000 um, and a change of synthesis moves the die off its slot.
+     - Serious
+     - The derivative gives the die as a setting (``die_size``), used in place of the formula, and the script stops
+       if its core is not whole rows and sites. The check holds the die to the setting and the utilization to the
+       plan's 65.80%. Release 1.x's floorplan is unchanged.
+     - Sign-off ``goals`` (die area) and ``make compact-check-floorplan``; release 1.1's floorplan DEF compared
+       byte for byte; ``make compact-floorplan-bad``.
+     - Pass: die 243.000 x 162.000 um, 39,366 um2 in the limits' 39,365 to 39,367, utilization 65.80%. Release 1.1's
+       floorplan and final DEF are unchanged. With the derivative's settings, release 1.1's layout fails outline
+       and utilization.
+   * - D3
+     - Once the derivative's limits file is locked, a checkout of an older commit lacks it and fails sign-off's
+       lock check.
+     - Minor
+     - The README's steps for rebuilding an older commit copy ``signoff/labasa_pnc_compact.limits.toml`` from the
+       current commit first. No older configuration includes it.
+     - ``signoff run signoff/labasa_pnc_metal.toml --only lock`` on a checkout of ba0e263, without and with the
+       copied file.
+     - Pass with the file, FAIL without it (1 of 7 locked files missing). The older release's layout was not
+       rebuilt in that checkout.
+   * - D4
+     - The scan stitch and the leaf reorder take every scan flop, so spare ``SDFHx1`` flops placed before the clock
+       tree stage would join the chains with their clocks tied low, and scan shift fails.
+     - Serious
+     - The spares go in after the clock tree stage's restitch and before global routing (``flow/place_spares.tcl``),
+       and the chain check tells unused spares by their state.
+     - ``make compact-checks`` (chain check on the final layout and ``make scan-shift``).
+     - Pass: 16 chains of 639 or 640 flops, 86 unused spare flops outside them, SCAN PASS.
+   * - D5
+     - Clean CI already took 20 minutes at ``make -j1``, and the derivative adds the patched synthesis, a placement,
+       a floorplan check, an early sign-off and an equivalence whose fixed output paths a second run would
+       overwrite.
+     - Minor
+     - CI synthesizes the patched RTL first and then runs three chains side by side: the function group, release
+       1.1's placement and the derivative's, each with its own build and equivalence folders (``EQ_BUILD``).
+     - The clean CI run of the run record Release 2.0.
+     - Pass: clean CI of 6cb0b44 (empty build and ``HOME``) passed in 14 minutes 9 seconds. The first clean run,
+       of 1b0ca20, failed the derivative's equivalence as inconclusive, since its hints were release 1.1's
+       synthesis stages; it now takes the patched synthesis's.
+   * - D6
+     - On the first trial, global routing was left with 45 tracks of overflow on M6 over the store's east pins.
+       On a later layout the nets there were the store's write data, whose one driver sends each bit to all three
+       macros, so the branch to ``u_ram_2`` runs over the store.
+     - Minor
+     - The store channel runs the store's whole height, and global routing keeps back 15% of the M6 and M7 tracks
+       instead of 25%, since those layers carry long wires with no pins to reach.
+     - The final layout's congestion report.
+     - Pass: no overflow, no router violations.
+   * - D7
+     - ``make compact-gds`` marked the database old and kept the GDS of an earlier layout, so the GDS and the
+       DEF disagreed.
+     - Serious
+     - The GDS rule follows the final database again.
+     - Sign-off ``lvs`` and ``drc`` (the GDS held to the database).
+     - The first sign-off failed LVS (804,457 wires and 134,421 cells missing from the GDS); after the fix it
+       passed.
+   * - D8
+     - Repair put a clock inverter (``CKINVDCx20``) on a chain's output, and the chain tracer of the scan-shift
+       check stopped at it.
+     - Minor
+     - The tracer takes a clock inverter as an inverter.
+     - ``make scan-shift`` on the derivative.
+     - Pass: SCAN PASS through all 16 chains.
+   * - D9
+     - Release 1.4's fix had to move flops across six chains, since no short chain held ``lite_clk`` flops (I1).
+     - Minor
+     - Both stitches make the chain that holds the middle of the ``lite_clk`` piece one of the short ones, and the
+       chain check fails if that chain has no room.
+     - ``make compact-checks`` (chain check); ``make compact-floorplan-bad`` (release 1.1's chains).
+     - Pass: chain 5 has 639 flops, 213 of them on ``lite_clk``. Release 1.1's chains fail the part.
+   * - D10
+     - A cluster can land off its target where the sites there are taken, so logic could end beyond the spares'
+       reach.
+     - Minor
+     - The spare stage repeats the search for far logic on the placed clusters and adds clusters until every logic
+       cell is within 20 um, and stops after four more rounds.
+     - The spare stage's figures (``placed.txt``).
+     - Pass: reach at most 19.95 um (median 7.89 um) with 86 clusters; no extra round was needed.

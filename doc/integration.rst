@@ -402,6 +402,72 @@ output (+1.3 and +1.5 ps at SS), whose registers sit on the ``lite_clk`` leaf th
 branch, and ``scan_out[5]`` (+2.2 ps at SS), from the coupling of a new wire beside its last flop's output. A top
 closed with release 1.3's views should be timed again with release 1.4's.
 
+Release 2.0
+-----------
+
+Release 2.0 is a derivative for the modem top's 243.000 x 162.000 um slot. Its registers, ports, reset behaviour
+and function are release 1.4's (the DROPS clear of release 1.2 and the idle interrupt of release 1.4), and ID
+still reads 0x504E4303, since software sees the same block. Everything physical is new: the layout was made anew
+by the flow from release 1.4's patched synthesis, base layers included, so it is a new mask set. The top tells the
+two apart by their views, not by a register:
+
+================================= ================================== ==================================
+View                              Release 1.4                        Release 2.0
+================================= ================================== ==================================
+Outline (die, LEF ``SIZE``)       272.592 x 181.710 um               243.000 x 162.000 um
+Core, inside a 2.16 um margin     268.272 x 177.390 um               238.680 x 157.680 um
+Pin table                         ``doc/pins.rst``                   ``doc/pins_compact.rst``
+Supply straps on M7, VDD and VSS  38 and 37                          34 and 33
+Views                             ``build/metal/views``              ``build/compact/views``
+================================= ================================== ==================================
+
+The views keep the names ``labasa_pnc.*`` and the cell name ``labasa_pnc``, so a top must never read the two
+releases' views together. The pins keep their edges and layers (sample and estimate inputs on the west edge on
+M4, bins on the east edge on M4, AXI4-Lite, ``irq``, the clocks, resets and test ports on the south edge on M5),
+but every position is new; ``make compact-pin-table`` writes the table from the final DEF and ``make
+compact-checks`` fails if the committed table differs from the layout.
+
+The supplies follow the rules above on the smaller die. The M7 straps keep their width and their 50/7 um pitch.
+The bump lattice's origin is chosen by the same rule, and the IR analysis feeds the same 16 um pads:
+
+==== ===== ================================================== =================== ===================
+Rail Bumps Lattice, from the die's lower-left corner           Columns at x (um)   Rows at y (um)
+==== ===== ================================================== =================== ===================
+VDD  20    50 um square, one bump at (9.0, 6.0) um             9.0 to 209.0        6.0 to 156.0
+VSS  15    The VDD lattice moved by 25 um in x and in y        34.0 to 234.0       31.0 to 131.0
+==== ===== ================================================== =================== ===================
+
+Sign-off read a static drop of 1.48% on VDD and 1.60% on VSS with the block's 136.1 mW, within the 2.5% of the
+specification, against 1.57% and 1.66% on release 1.4.
+
+Timing at the ports changes with the layout. The table gives, for each interface at SS, the largest setup and
+hold time that an input needs at the pins and the latest and earliest clock-to-output delay, from flat timing of
+the final netlist on its extracted parasitics (``make check-timing-model`` of both releases, the files
+``flat_ports_slow.tsv`` in their views' ``model_check`` folders). The budgets of the specification hold for both,
+so a top closed with release 1.4's budgets closes with release 2.0's, but a top timed on release 1.4's models
+must be timed again with release 2.0's.
+
+========================================== ================ ================
+Figure at the pins (SS)                    Release 1.4      Release 2.0
+========================================== ================ ================
+``s_axis_*`` setup, hold (``fe_clk``)      247.2, 72.5 ps   223.4, 69.5 ps
+``s_axis_tready`` clock to output          268.9 to 383.3   276.2 to 406.6
+``est_*`` setup, hold                      76.6, 200.0 ps   124.9, 179.5 ps
+``est_ready`` clock to output              344.1 to 598.9   363.6 to 549.1
+``m_axis_tready`` setup, hold              24.8, 201.0 ps   92.1, 162.9 ps
+``m_axis_*`` clock to output               350.1 to 536.2   316.7 to 514.1
+AXI4-Lite inputs setup, hold               411.3, 204.6 ps  291.0, 196.4 ps
+AXI4-Lite outputs and ``irq`` to output    347.6 to 531.2   315.4 to 581.4
+``scan_in`` setup, hold (``clk``)          -71.3, 205.0 ps  1.7, 183.7 ps
+``scan_out`` clock to output               352.9 to 537.2   317.4 to 505.8
+========================================== ================ ================
+
+The scan chains are the derivative's own: 16 chains of 639 or 640 flops, stitched by clock-tree leaf. Chain 5
+holds 213 ``lite_clk`` scan flops and has 639 flops, so a later ``lite_clk`` register can join it by
+metal beside a flop of its own leaf. The DFT flow of the modem should take the chain order from release 2.0's
+netlist. The derivative has 86 spare clusters of 14 spares and two tie cells each (three NOR2 and three INV
+where release 1.3's clusters had two of each), placed with the logic before routing, none on a chain.
+
 Seven-layer set-up
 ------------------
 

@@ -744,3 +744,169 @@ includes the specified 8 ps of uncertainty on top. Before the flow used sign-off
 difference was 10.4 ps, at an SRAM data pin, because the layout tool's own extractor gave 12% more capacitance.
 Endpoints where the flow sees less slack than sign-off (down to 27 ps, at output ports and a few AXI4-Lite paths,
 whose port budgets count from another reference register) cost buffers but no sign-off slack.
+
+Compact derivative
+------------------
+
+The modem top gives each of its four instances a slot of 243.000 x 162.000 um, 20.5% less area than the die of
+releases 1.0 to 1.4. Release 2.0 fills that slot with release 1.4's function (the patched RTL that release 1.4
+signs off, ID 0x504E4303) laid out anew by the same flow, from synthesis to GDS. Only the settings below differ;
+they stand in ``flow/compact.tcl``, which every stage reads when the derivative is built (``make compact-layout``).
+Every other target is release 1.4's. The integration notes (Release 2.0) say how the two are told apart.
+
+.. image:: layout_compact.png
+   :width: 480
+   :alt: Layout of the compact derivative
+
+The picture (``make compact-picture``, from the routed layout of the derivative) shows the store in the north-west,
+set A on the north and set B on the south edge of the east side, the twiddle legs on the south edge, and the logic
+in the band below the store and in the spine. The red squares mark the 86 spare clusters. The eight pin channels
+are the light strips between the macros, and the one east of the store runs its whole height.
+
+Die and utilization
+~~~~~~~~~~~~~~~~~~~
+
+The slot fixes the die, so the derivative gives it to the floorplan script as a setting in place of the formula of
+section Die size. The core keeps the 2.16 um margin, which leaves 238.680 x 157.680 um, exactly 4,420 sites by 584
+rows. The script stops if a given die does not leave whole rows and sites. The utilization then follows from
+release 1.4's patched synthesis:
+
+=========================================================== ============
+Part                                                        Area (um2)
+=========================================================== ============
+Standard cells of the patched synthesis                     7,913.4
+Scan swap, 10,238 flops at 0.0729 um2                       746.4
+14 macros                                                   16,103.6
+Sum at the floorplan                                        24,763.4
+Core, 238.680 x 157.680 um                                  37,635.1
+Utilization at the floorplan                                65.80%
+=========================================================== ============
+
+The floorplan check holds the utilization to 65.80% (within 0.5 points) and the die to the slot. The spare
+clusters, which go in after the clock tree (Spare clusters below), add 140.4 um2, 0.37 points more.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The macros keep release 1.x's rules: the store in the north-west, set A on the north edge and set B on the south
+edge around the butterfly spine, and the twiddle legs on the south edge beside the multipliers. The same floorplan
+script places them, so the positions follow from the narrower core:
+
+=================================== =========== ================ ============ ==========
+Instances                           Row         West side x (um) Orientation  Pins face
+=================================== =========== ================ ============ ==========
+``u_ram_0``                         north       2.16             R180         east
+``u_ram_1``                         north       55.46            MX           west
+``u_ram_2``                         north       88.94            R180         east
+``u_bank_a0``, ``u_bank_a2``        north       149.69, 195.37   R180         east
+``u_bank_a1``, ``u_bank_a3``        north       178.42, 224.10   MX           west
+``u_bank_b0``, ``u_bank_b2``        south       149.69, 195.37   MY           east
+``u_bank_b1``, ``u_bank_b3``        south       178.42, 224.10   R0           west
+``u_leg_1``                         south       75.28            MY           east
+``u_leg_2``                         south       104.00           R0           west
+``u_leg_3``                         south       120.96           MY           east
+=================================== =========== ================ ============ ==========
+
+The store's macros are 84 um tall, more than half of the 157.68 um core, so they cannot stack, and the store
+stays one row. ``u_ram_2`` now ends at x 122.19 and ``u_bank_a0`` starts at 149.69, which leaves 27.5 um where
+release 1.x had 57.1 um. Logic in so narrow a strip would crowd the 523 pins that face it, so the gap becomes a
+pin channel (next section). On the final layout the placer put the trajectory in the south-west beside the
+estimate queue, and the interpolator and derotator in the band below the store (about y 40 to 80), between the
+sample FIFO at the west edge and the spine. The spine is 91.2 um wide and 73.7 um tall (x
+149.7 to 240.8, y 44.2 to 117.8), against 93.4 um of height on release 1.x.
+
+Channels
+~~~~~~~~
+
+The derivative has eight pin channels, each under a soft placement blockage:
+
+================================== ======== ======== =============== ===================== =========
+Pair                               Channel  Length   Pins to carry   Vertical tracks left  Use
+================================== ======== ======== =============== ===================== =========
+``u_ram_0`` and ``u_ram_1``        20 um    84 um    2 x 523         about 1,190           88%
+``u_ram_2`` and ``u_bank_a0``      27.5 um  84 um    523             about 1,400           37%
+Six pairs of 256x64 macros         12 um    42 um    2 x 139         about 710             39%
+================================== ======== ======== =============== ===================== =========
+
+The channel between the store and set A runs the store's whole height, also where set A no longer faces it. On
+the first trial its blockage covered only the 42 um beside set A, and global routing was left with 45 tracks of
+overflow on M6 over the store's east pin edge. Blocking the whole edge halved it (run record Release 2.0). The floorplan script makes a gap under 30 um with pins facing it a channel (``max_channel_gap``), so release
+1.x's 57.1 um gap stays logic and its floorplan is unchanged. The floorplan check counts the channels of the layout
+it reads against ``pin_channels`` (7 on release 1.x, 8 here).
+
+The blockages leave the global placer 13,700 um2 of rows for 8,940 um2 of cells after its timing-driven
+inflation, 65.2%, so the derivative's placement density is 0.70 against release 1.x's 0.60. Each set still moves
+552 pin wires into the spine. Across each of the spine's long edges, 91.2 um wide as before, about 2,530 tracks on
+M3, 1,730 on M5 and 1,140 on M7 run north to south, so the crossbar takes about 10% of them. Across its short
+edges the horizontal tracks fall with the spine's height, to about 1,540 on M4 and 830 on M6.
+
+M6 runs over the store beside its pins, where its power straps leave the fewest tracks. Global routing keeps back
+25% of the tracks on M2 to M5 for detailed routing and 15% on M6 and M7, which carry long wires with no pins to
+reach, and the first global route is then free of overflow.
+
+Pin edges
+~~~~~~~~~
+
+The pin ranges follow from the macros as on release 1.x:
+
+====== =============================================================================== ===== =====
+Edge   Ports and range                                                                 Count Layer
+====== =============================================================================== ===== =====
+West   ``s_axis_*`` and ``est_*``, y 2.2 to 73.8, below ``u_ram_0`` and its halo        215   M4
+East   ``m_axis_*``, y 46.2 to 115.8, along the spine                                  75    M4
+South  ``fe_clk`` at x 5.2, ``clk`` at x 69.3 (6 um west of ``u_leg_1``), the          146   M5
+       AXI4-Lite ports, ``irq``, ``rst_n``, ``fe_rst_n``, ``lite_phase`` and the test
+       ports in x 8.2 to 63.3
+====== =============================================================================== ===== =====
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.x's (M1 and M2 rails, M5, M6 and M7 straps, the bumps on a 50 um lattice for each rail) and
+``flow/pdn.tcl`` chooses the lattice's origin by the same rule. On this die the VDD origin is (9.0, 6.0) um, which
+gives 20 VDD and 15 VSS bumps against 24 and 20. VSS has no bump column within 31.8 um of the west edge and VDD
+none within that of the east edge, both more than a quarter pitch, so the edge straps' rule adds 31 VSS M6 straps
+from the west edge to x 42.0 and 31 VDD M6 straps from x 201.0 to the east edge.
+
+The block draws about the same 136 mW from fewer bumps. If the drop scaled with the current a bump carries,
+release 1.4's 1.57% (VDD) and 1.66% (VSS) would become 1.9% and 2.2% (estimate). The distances from the logic to
+its nearest bump shrink with the die, however, and sign-off's IR check on the first routed trial read 1.48% on VDD
+(at ``u_bank_a3``) and 1.60% on VSS (at ``u_leg_2``), against 2.5% (run record Release 2.0).
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as on release 1.x, with clk's pin west of the legs and the divider at the root. The die is 11%
+smaller on each side, so the trunk is shorter, and we expected the latest clk arrival to stay under release 1.4's
+294 ps (estimate). On the first routed trial clk reached its flops at 237.8 ps on average and 271.6 ps at the
+latest, the macros at 211.1 and 231.5 ps, and lite_clk its registers at 284.4 ps at the latest, with 43.6 ps of skew
+(SS, against 350 ps, 420 ps and 80 ps).
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+Release 1.3's clusters serve, revised where release 1.4's fix found them short. That fix needed five NOR2 where
+a cluster has two, so a cluster now has three NOR2, and also a third INV (0.044 um2), since the spare flop has only
+a QN output and an OR or an AND made from a NOR2 or a NAND2 needs an inverter too. A cluster is then 14 spares and
+two tie cells, 1.633 um2. The clusters are found as in section Spare cells, over the placed logic, and go in after
+the clock tree stage has stitched the chains again and before global routing (``flow/place_spares.tcl``). No spare
+flop joins a chain, and the chain check tells the unused ones by their state. A cluster can land off its target
+where the sites there are taken, so the stage repeats the search for far logic on the placed clusters until every
+logic cell is within 20 um.
+
+The derivative has 86 clusters (12 of them on the finer grid over the register block and the control units), 1,376
+cells and 140.4 um2. The reach is 19.95 um at most, 15.90 um at the 99th percentile and 7.89 um at the median.
+Because the router lays every net after the spares are placed, a fix finds the same wiring near a cluster as
+anywhere else, unlike release 1.3, whose spares were fitted into a routed block. A signal from another unit, such
+as BUSY on release 1.4, may still pass the register block only on M5 to M7. The reach holds for the logic cells,
+not for such wires, so a fix should still take the spare closest to the net's wiring on M2 to M4.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are stitched twice as on release 1.x, 16 chains of 639 or 640 flops. The derivative has 10,238 flops,
+so two chains hold 639. Release 1.4's fix had to move flops across six chains, because its new ``lite_clk``
+register found no short chain among the chains that hold ``lite_clk`` flops (design review I1). The derivative
+therefore makes the chain that holds the middle of the ``lite_clk`` piece one of the two short ones
+(``scan_room_clock``), and puts the other short chain last. A later ``lite_clk`` register can then join that chain
+beside a flop of its own leaf, with no flop moved. The chain check names the chain and fails if it has no room.

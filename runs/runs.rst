@@ -45,9 +45,16 @@ DRC of release 1.4, 8 seeds 899d61e   sign-off     -       -       -      -     
 Kit deck, 24 windows        b0d3b2a   own check    -       -       -      -          0     -            release-1.4.rst
 Release 1.4, release bars   bf19f73   sign-off     +45.3   0       +4.3   -          0     9,248        release-1.4.rst
 Four releases, clean        ba0e263   sign-off     +45.3   0       +4.3   -          0     9,248        release-1.4.rst
+Compact trial 1             455f3cf + route        +47.2 f 0       +7.0 f 45 edges   0     -            release-2.0.rst
+Compact trial 2             455f3cf + route        +66.6 f 0       +7.3 f 21 edges   0     -            release-2.0.rst
+Compact trial 3             455f3cf + route        +67.3 f 0       +7.4 f 0          0     -            release-2.0.rst
+Trial 3, timing and IR      455f3cf + sign-off     +73.3   0       +6.7   0          -     9,129        release-2.0.rst
+Release 2.0 sign-off        48d3224   sign-off     +45.2   0       +4.9   0          0     9,240        release-2.0.rst
 =========================== ========= ============ ======= ======= ====== ========== ===== ============ ==========================
 
 \* synthesis's own layout estimate of the miss, worst clock. Area is standard cells without the macros. The
 hold trials ran on uncommitted changes to 095efc7 (``+``), whose flow commit c23f5b1 holds, that of trial 5 aside, and release 1.4's first stage and trial sign-off on uncommitted changes to 3dd3d6f, which 899d61e holds but for the splice of branches; "timing only" is
 sign-off's slack, clocks and electrical groups on the trial's layout, and ``f`` marks the flow's own timing where
-sign-off did not run. From release 1.3 on the area includes the 145.7 um2 of spare and tie cells.
+sign-off did not run. From release 1.3 on the area includes the 145.7 um2 of spare and tie cells, and on release
+2.0 its own 140.4 um2. The compact trials ran on uncommitted changes to 455f3cf, whose settings 7826441 holds with
+the spares and the new stitch order; "timing and IR" is sign-off without the function and deck groups.
