@@ -323,3 +323,31 @@ by one ``lite_clk`` edge, the idle term on copies without ENABLE or without BUSY
 at one ``lite_clk`` phase in both benches), the resets on copies in which ``fe_rst_n`` resets the ``lite_clk``
 domain or IDLE has no reset. The top bench does not see an engine that starts one cycle later after ENABLE is
 cleared, which the control unit bench does (design review I11).
+
+Release 2.0
+-----------
+
+Each check or part of a check that release 2.0 adds was seen to fail on a bad input, and to pass on the
+derivative's own files.
+
+The floorplan check's new parts (``make compact-floorplan-bad``) failed on release 1.1's layout judged by the
+derivative's settings, and on a copy of the derivative's DEF without the blockage of the channel between the store
+and set A:
+
+.. code-block:: text
+
+   FAIL  utilization: 52.01% at the floorplan (10235 flops counted as scan flops), target 65.80%
+   FAIL  outline: die 272.592 x 181.710 um, width over height 1.5001 (settings: 243.000 x 162.000 um)
+   FAIL  keep-outs: 14 macros with a 2.0 um halo, 0 cells or rows inside one, 7 of 7 pin channels under soft blockages (8 expected)
+   FAIL  scan chains: the chain with the most lite_clk flops has no room for one more
+   FAIL  keep-outs: 14 macros with a 2.0 um halo, 0 cells or rows inside one, 7 of 8 pin channels under soft blockages (8 expected)
+
+The window DRC of the derivative (``make compact-window-drc-bad``) failed window (12,8) with a 40 nm M2 bar 10 nm
+from a wire (M2.S.1, a class beyond those of sign-off's windows), passed the same window of the derivative's GDS,
+failed a deck that stops, and its window lister refused a grid of 11 um windows that sign-off's folder
+contradicts.
+
+``make mutant-proofs`` with ``checks/mutants_bad.toml`` failed the two new proofs on weakened copies (a
+``rst_n`` that may rise after one ``clk`` edge, counterexample at step 1, and a trajectory clock gate without
+``issuing`` and the divider's count, step 3), and the two new benches fail on their mutated copies (design review
+I14).
