@@ -86,8 +86,9 @@ ci-compact:
 # as the metal-only fix on release 1.3's, and release 2.0, the derivative laid out anew
 # from release 1.4's patched synthesis. Releases 1.1 to 1.4 are built one after another
 # and release 2.0 beside them; each sign-off starts once its own release is built, so
-# the sign-offs run side by side, each on SIGNOFF_THREADS threads. Four sign-offs fill
-# the machine's memory, so release 1.4's waits for release 1.1's to end.
+# the sign-offs run side by side, each on SIGNOFF_THREADS threads. Three sign-offs took
+# up to 39 GB of the machine's 47 GB, so no more than three run at once: release
+# 1.3's waits for release 2.0's to end and release 1.4's for release 1.1's.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, SIGNOFF_FLAGS=--release runs the release bars
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 4
@@ -125,7 +126,7 @@ signoff-release-1.1: release-1.1
 signoff-release-1.2: release-1.2
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/labasa_pnc_eco
 
-signoff-release-1.3: release-1.3
+signoff-release-1.3: release-1.3 | signoff-release-2.0
 	$(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/labasa_pnc_spares
 
 signoff-release-1.4: release-1.4 | signoff-release-1.1
