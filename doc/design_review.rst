@@ -798,9 +798,11 @@ says what has run and what has not.
      - The README's steps for rebuilding an older commit copy ``signoff/labasa_pnc_compact.limits.toml`` from the
        current commit first. No older configuration includes it.
      - ``signoff run signoff/labasa_pnc_metal.toml --only lock`` on a checkout of ba0e263, without and with the
-       copied file.
-     - Pass with the file, FAIL without it (1 of 7 locked files missing). The older release's layout was not
-       rebuilt in that checkout.
+       copied file; ``make gds`` and ``signoff run signoff/labasa_pnc.toml --only lock,placement,grid,routing``
+       in that checkout with the file.
+     - Lock fails without the file (1 of 7 locked files missing) and passes with it. Release 1.1's layout rebuilt
+       there equals the clean rebuild's DEF byte for byte, and the four groups pass. Its whole sign-off was not
+       run in that checkout.
    * - D4
      - The scan stitch and the leaf reorder take every scan flop, so spare ``SDFHx1`` flops placed before the clock
        tree stage would join the chains with their clocks tied low, and scan shift fails.

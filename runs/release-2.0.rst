@@ -222,3 +222,7 @@ from this commit:
    FAIL  lock         1 of 2 items passed, 0 s
            fail files: 1 of 7 locked files are missing or changed: signoff/labasa_pnc_compact.limits.toml
    PASS  lock         2 of 2 items passed, 0 s
+
+With the file copied in, ``make gds`` in that checkout rebuilt release 1.1's layout, whose final DEF equals that
+of the clean rebuild of ba0e263 byte for byte, and ``signoff run signoff/labasa_pnc.toml --only
+lock,placement,grid,routing`` passed all four groups. The whole sign-off of that checkout was not run again.
