@@ -113,6 +113,40 @@ DEF missing from it. The rule was fixed and the GDS streamed again.
    ERROR record       0 of 1 items passed, 0 s
            error run: runs/signoff.csv has no row for labasa_pnc_compact: run once with --record, and commit it
 
+Clean rebuild
+-------------
+
+From a clean clone of commit ea6dd51 with ``build/`` empty and an empty ``HOME``, ``make signoff
+SIGNOFF_FLAGS=--record`` on this 15-core machine (layouts on 8 threads, each sign-off on 4) rebuilt releases 1.1
+to 1.4 one after another and release 2.0 beside them, ran their own checks, views and model checks and the
+comparison of release 2.0's models with release 1.4's, and gave SIGNOFF PASS for all five configurations, release
+2.0's recording its figures in ``runs/signoff.csv``. It took 1 hour 35 minutes. No more than three sign-offs ran
+at once, and the machine's used memory, sampled every 10 seconds, peaked at 41.6 GB of 47 GB (with three
+sign-offs). No process was killed. For its last half hour the release run below ran beside it, and the peak then
+rose to 45.1 GB.
+
+The final DEFs and netlists of releases 1.1 to 1.4 equal byte for byte those of the clean rebuild of ba0e263,
+whose flow files are those of 455f3cf, and so do the three synthesized netlists. Release 2.0's DEF and netlist
+equal those of the trial layout that the sign-off above judged, and its GDS differs only in the date stamps of its
+structures (1,032 bytes of 98 MB). Sign-off drew the same 85 DRC windows, so the window table stands.
+
+Two clean runs before it were stopped. In the first, of ede19ff, the derivative's checks compared its models with
+release 1.4's before release 1.4's views existed, and the comparison failed, so it became a step of its own after
+both releases (33a31e3). The second, of 33a31e3, was stopped when three sign-offs took 39 GB with a fourth about
+to start, since four at once had been seen to exhaust the memory in release 1.4's runs. Release 1.3's sign-off
+now waits for release 2.0's, as release 1.4's waits for release 1.1's (ea6dd51).
+
+On that build, ``signoff run signoff/labasa_pnc_compact.toml --release`` (4 threads, 39 minutes, beside the last
+two sign-offs of the clean run) gave SIGNOFF PASS with every check run and every recorded figure within 2%:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2191 s
+   PASS  mutants      2 of 2 items passed, 2321 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS labasa_pnc_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Before and after
 ----------------
 

@@ -50,6 +50,9 @@ Compact trial 2             455f3cf + route        +66.6 f 0       +7.3 f 21 edg
 Compact trial 3             455f3cf + route        +67.3 f 0       +7.4 f 0          0     -            release-2.0.rst
 Trial 3, timing and IR      455f3cf + sign-off     +73.3   0       +6.7   0          -     9,129        release-2.0.rst
 Release 2.0 sign-off        48d3224   sign-off     +45.2   0       +4.9   0          0     9,240        release-2.0.rst
+Five releases, clean        ea6dd51   sign-off     +45.2   0       +4.9   0          0     9,240        release-2.0.rst
+Release 2.0, release bars   ea6dd51   sign-off     +45.2   0       +4.9   0          0     9,240        release-2.0.rst
+Kit deck, 340 windows       48d3224   own check    -       -       -      -          0     -            release-2.0.rst
 =========================== ========= ============ ======= ======= ====== ========== ===== ============ ==========================
 
 \* synthesis's own layout estimate of the miss, worst clock. Area is standard cells without the macros. The

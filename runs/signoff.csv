@@ -14,6 +14,21 @@ labasa_pnc,setup_slack_ns,0.04529
 labasa_pnc,synth_cells,52885
 labasa_pnc,timed_endpoints,54757
 labasa_pnc,wire_length_um,500359
+labasa_pnc_compact,bench_latency_cycles,3734
+labasa_pnc_compact,bench_symbol_cycles,4578
+labasa_pnc_compact,cell_area_um2,9240.5
+labasa_pnc_compact,core_area_um2,37635.1
+labasa_pnc_compact,die_area_um2,39366
+labasa_pnc_compact,excepted_endpoints,168
+labasa_pnc_compact,exceptions,11
+labasa_pnc_compact,hold_slack_ns,0.004863
+labasa_pnc_compact,max_delays_ns,6.795
+labasa_pnc_compact,period_ns,0.909
+labasa_pnc_compact,power_mw,136.121
+labasa_pnc_compact,setup_slack_ns,0.045248
+labasa_pnc_compact,synth_cells,52823
+labasa_pnc_compact,timed_endpoints,54772
+labasa_pnc_compact,wire_length_um,493586
 labasa_pnc_eco,bench_latency_cycles,3734
 labasa_pnc_eco,bench_symbol_cycles,4578
 labasa_pnc_eco,cell_area_um2,9102.57
