@@ -819,7 +819,8 @@ says what has run and what has not.
      - CI synthesizes the patched RTL first and then runs three chains side by side: the function group, release
        1.1's placement and the derivative's, each with its own build and equivalence folders (``EQ_BUILD``).
      - The clean CI run of the run record Release 2.0.
-     - Pass: clean CI of 6cb0b44 (empty build and ``HOME``) passed in 14 minutes 9 seconds. The first clean run,
+     - Pass: clean CI (empty build and ``HOME``) passed in 12 minutes 35 seconds on 5f0d66c, on an idle machine,
+       and in 14 minutes 9 seconds on 6cb0b44. The first clean run,
        of 1b0ca20, failed the derivative's equivalence as inconclusive, since its hints were release 1.1's
        synthesis stages; it now takes the patched synthesis's.
    * - D6
