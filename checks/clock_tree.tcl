@@ -175,6 +175,37 @@ if {$mode eq "func"} {
     result "fe_clk sinks" 0 "fe_clk reaches no flop"
   }
   puts "info  divider registers clocked ahead of the tree: [join $dividers {, }]"
+
+  # Macro clock pins behind a clock gate, with the gate's own arrival
+  foreach pin [all_registers -clock_pins -rise_clock [get_clocks clk]] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_name [get_lib_cells -of_objects $cell]] ni $macro_masters} {
+      continue
+    }
+    # The tree may buffer the gate's output
+    set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set buffers 0
+    while {![string match ICG* [get_name [get_lib_cells -of_objects $gate]]]} {
+      set inputs [get_pins -of_objects $gate -filter "direction == input"]
+      if {[llength $inputs] != 1 || $buffers == 8} {
+        set gate ""
+        break
+      }
+      incr buffers
+      set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $inputs] -filter "direction == output"]]
+    }
+    if {$gate eq ""} {
+      continue
+    }
+    set gate_times [arrival [get_pins -of_objects $gate -filter "is_clock"] clk slow]
+    set macro_times [arrival $pin clk slow]
+    if {$gate_times eq "" || $macro_times eq ""} {
+      result "macro gate [get_full_name $cell]" 0 "no clk arrival at the gate or the macro"
+      continue
+    }
+    puts [format "info  macro %s: gate %s %.1f ps, %d buffers, clock pin %.1f ps (late %.1f ps)" [get_full_name $cell] \
+      [get_full_name $gate] [lindex $gate_times 0] $buffers [lindex $macro_times 0] [lindex $macro_times 1]]
+  }
 }
 
 # Clock slew: every pin of the clock network, the divider's included, at both
