@@ -129,7 +129,8 @@ release-1.4: release-1.3
 release-2.0: release-inputs
 	$(MAKE) -j 1 compact-gds compact-checks
 
-release-2.1: release-inputs
+# After release 2.0's layout, so that no more than two layouts run at once
+release-2.1: release-inputs release-2.0
 	$(MAKE) -j 1 gated-gds gated-checks gated-macro-gates
 
 # Release 2.0's timing models against release 1.4's, once both are built
