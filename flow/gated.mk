@@ -62,9 +62,13 @@ gated-compare-models:
 	  MODELS_AFTER=$(GATED_BUILD)/views MODELS_COMPARE_DIR=$(GATED_BUILD)/checks/compare_models \
 	  MODELS_MAX_PS=1000000
 
+# The picture marks the 14 macro clock gates
 gated-picture: gated-layout
+	mkdir -p $(GATED_BUILD)/checks
+	grep -o '^ *- [^ ]*\.u_gate\.u_cell ' $(GATED_PNR)/labasa_pnc.def | sed 's/^ *- //' > $(GATED_BUILD)/checks/macro_gates.list
+	[ $$(grep -c . $(GATED_BUILD)/checks/macro_gates.list) -eq 14 ]
 	$(KLAYOUT_PYTHON) flow/picture.py --def $(GATED_PNR)/labasa_pnc.def $(addprefix --lef ,$(LAYOUT_LEFS)) \
-	  --mark 'spare_*' --out doc/layout_compact_gated.png
+	  --mark-cells $(GATED_BUILD)/checks/macro_gates.list --out doc/layout_compact_gated.png
 
 # Hold buffers by the kind of path they pad
 gated-hold-buffers: gated-layout
