@@ -56,12 +56,16 @@ gated-dont-use-bad: compact-place
 	  { echo "FAIL  gated-dont-use-bad: the check passed on release 2.0's settings (exit $$status)"; exit 1; }
 	grep '^FAIL' $(GATED_CHECKS_DIR)/dont_use_release_2.0.log
 
-# Spare clusters in the pin channels and their tie wiring there (design review G5)
+# Spare clusters in the pin channels and their tie wiring there, on releases
+# 2.0 and 2.1 as they stand (design review G5)
 .PHONY: gated-channel-spares
-gated-channel-spares: gated-layout
+gated-channel-spares:
 	mkdir -p $(GATED_CHECKS_DIR)
 	set -o pipefail; \
-	$(PYTHON) checks/channel_spares.py --def $(GATED_PNR)/labasa_pnc.def --channels 8 | tee $(GATED_CHECKS_DIR)/channel_spares.txt
+	for release in compact gated; do \
+	  echo "build/$$release:"; \
+	  $(PYTHON) checks/channel_spares.py --def build/$$release/pnr/labasa_pnc.def --channels 8 || exit 1; \
+	done | tee $(GATED_CHECKS_DIR)/channel_spares.txt
 
 # Wire and driver power of the store's write data nets on releases 2.0 and 2.1,
 # from the layouts and the sign-offs' instance power as they stand (design review G4)

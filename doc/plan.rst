@@ -227,8 +227,8 @@ written it.
 Memories
 --------
 
-All 14 macros are single-port, clocked by the ungated clk, with all signal pins on one vertical edge in M4 and no
-write mask.
+All 14 macros are single-port, clocked by the ungated clk (release 2.1 gates each one, section Macro clock
+gating), with all signal pins on one vertical edge in M4 and no write mask.
 
 =========================================================== ================= ================================
 Instances                                                   Macro             Holds
@@ -828,6 +828,12 @@ Pair                               Channel  Length   Pins to carry   Vertical tr
 Six pairs of 256x64 macros         12 um    42 um    2 x 139         about 710             39%
 ================================== ======== ======== =============== ===================== =========
 
+Spare clusters stand in the channels too, since repair puts buffers there and a cluster must lie within 20 um of
+every logic cell. On release 2.0, 21 of the 86 clusters stand in channels (six in each store channel), and on
+release 2.1, 23 of 87 (seven in each store channel and nine in the six bank and leg channels). Their tie wiring
+there is 175 um on M2 to M4 on release 2.1 (``make gated-channel-spares``), about 54 um in each store channel
+against its 84 um height and about 1,190 free vertical tracks, so they take no track that the pins need.
+
 The channel between the store and set A runs the store's whole height, also where set A no longer faces it. On
 the first trial its blockage covered only the 42 um beside set A, and global routing was left with 45 tracks of
 overflow on M6 over the store's east pin edge. Blocking the whole edge halved it (run record Release 2.0). The floorplan script makes a gap under 30 um with pins facing it a channel (``max_channel_gap``), so release
@@ -910,3 +916,113 @@ register found no short chain among the chains that hold ``lite_clk`` flops (des
 therefore makes the chain that holds the middle of the ``lite_clk`` piece one of the two short ones
 (``scan_room_clock``), and puts the other short chain last. A later ``lite_clk`` register can then join that chain
 beside a flop of its own leaf, with no flop moved. The chain check names the chain and fails if it has no room.
+
+Macro clock gating
+------------------
+
+Release 2.0 signs off at 136.1 mW at the typical corner on the workload run, and 117.7 mW of that is the 14
+macros. 74 mW is the specification's stated macro power (10 mW for each 256x256 and 4 mW for each 256x64), which
+sign-off adds to each instance and which no design change can recover, and about 1.8 mW is their leakage. The rest,
+about 41 mW, is their clock pins. The kit's macro views charge 1.345 pJ on each rising and each falling clock edge,
+whether ``ce_in`` is high or not, which makes 2.96 mW for a macro clocked on every cycle of 0.909 ns. Every macro's
+clock ran on every cycle, although the store is accessed on a few percent of the cycles, the twiddle legs only in
+the butterfly passes and the banks of one set at most every second cycle. Release 2.1 is release 2.0 with each
+macro's clock gated off on the cycles that do not access it, laid out anew on the same slot by the same flow. The
+RTL change goes on a copy (``eco/gating/rtl.patch`` after releases 1.2's and 1.4's patches), as for releases 1.2
+and 1.4, and ``rtl/`` stays frozen. The integration notes (Release 2.1) say how the two are told apart.
+
+.. image:: layout_compact_gated.png
+   :width: 480
+   :alt: Layout of release 2.1 with the macro clock gates marked
+
+The picture (``make gated-picture``, from the routed layout of release 2.1) marks the 14 macro clock gates in red.
+Each stands in the logic at the mouth of the channel that its macro's pins face, beside the macro's clock pin.
+
+Accesses and power
+~~~~~~~~~~~~~~~~~~
+
+The workload runs a symbol every 4,578 clk cycles, the rate at which the front end delivers samples (section
+Symbol schedule). From the schedule at P = 4, a symbol makes these accesses, and the gate count bench
+(``make gated-gate-count``, below) counted them on the workload run:
+
+================ ===================================================== ============ ============ ====================
+Group            Accesses a symbol                                     Share of     Power saved  Share on the
+                                                                       cycles       (estimate)   workload run
+================ ===================================================== ============ ============ ====================
+Store, 3 macros  256 word writes and 256 word reads, in the slot that  5.6%, 5.6%,  8.5 mW       4.8%, 5.4%, 0%
+                 the symbol takes                                      0%                        (4.4%, 4.4%, 0%)
+Legs, 3 macros   5 radix-4 passes of 256 reads (pass 5 takes no        28.0% each   6.4 mW       28.0% (22.5%)
+                 twiddle)
+Banks, 8 macros  1,024 load writes, 6 passes of 2,048 reads and        39.1% each   14.4 mW      38.4% set A, 39.8%
+                 writes, 1,024 output reads, so 14,336 over 8 banks                              set B (30.7%)
+Total                                                                               29.3 mW
+================ ===================================================== ============ ============ ====================
+
+The measured shares are those between the first and the last completed symbol, and in parentheses those of the
+whole run, which also holds the twiddle load, the first symbol's arrival and the drain. A symbol takes the lowest
+free slot of the store, and at this rate each symbol has been loaded before the one after next arrives, so slots 0
+and 1 take turns and ``u_ram_2`` is used only when two symbols wait. The store's saving depends only on its 512
+accesses a symbol, whichever macros take them. At P = 4 a set is accessed on every second cycle of a pass, and a
+load beat writes two banks of the free set while an output read reads two of the other, so each bank is busy on
+39% of the cycles, not on the cycles of its set's phases alone. The saving of a group is its macros' clock power,
+2.96 mW each, times the share of cycles without an access. That takes the block from 136.1 mW to about 107 mW,
+plus the 14 gates. The goal of release 2.1's sign-off is 112.0 mW (``signoff/labasa_pnc_compact_gated.toml``).
+With the gates of any one group stuck open the block would read about 121 mW (banks), 115 mW (store) or 113 mW
+(legs), so the goal fails for each of them, and the power table by macro (``make gated-power-table``) shows each
+group's saving. Sign-off's workload run is the whole run, so it saves more than the steady estimate (run record
+Release 2.1).
+
+Gates and enables
+~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper holds its macro's gate (``u_gate``, a ``pnc_clock_gate`` as for the other clock gates), so there
+is one gate per macro, 14 in all, and the macro's clock pin takes the gated clock. Each gate is enabled by the
+register that drives its macro's ``ce_in``, which is unchanged:
+
+=================================================== ======================= =============================================
+Macros                                              Enable                  Accesses it covers
+=================================================== ======================= =============================================
+``u_front.u_store.u_ram_0`` to ``u_ram_2``          ``ram_enable[k]``       Sample word writes and load reads
+``u_fft.u_bank_a0`` to ``u_bank_b3``                ``bank_enable[k]``      Pass reads and writes, load writes, output
+                                                                            reads
+``u_fft.u_twiddle.u_leg_1`` to ``u_leg_3``          ``access | leg_read``   Twiddle writes and reads over AXI4-Lite, the
+                                                                            butterfly's reads
+=================================================== ======================= =============================================
+
+A gate per set would clock two idle banks on each load beat and each output read, 1,024 cycles a symbol, since a
+beat accesses two of a set's four banks. A leg gate enabled by the butterfly's reads alone would give the legs no
+edge on a twiddle read over AXI4-Lite (entry r at 0x800 + 4r while BUSY is low), and the read-back would return the
+previous word. The store has no read other than the load. No flop is added, so the chains stay 16 of 639 or 640.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The gate is a latch and an AND. The latch is open while the clock at the gate is low, so the enable must settle
+before the rising edge at the gate, which stands upstream of the macro's pin. Each enable comes from a register on
+the ungated clk through at most an OR, so it has a full cycle less the gate's setup. The worst path into each
+enable starts at the core reset's synchronizer, whose net reaches every gate through the ``| reset`` term. At
+placement the enables had 405.9 to 578.5 ps of setup slack (SS, ideal clocks, ``make gated-macro-gates``), and on
+the final layout 328.9 to 505.2 ps at SS and 119.7 to 190.7 ps of hold slack at FF. Sign-off's timing gives
+334.4 to 508.6 ps of setup slack at SS and 119.0 to 189.6 ps of hold slack at FF (``make gated-enable-slack``).
+
+Reset and scan
+~~~~~~~~~~~~~~
+
+The gates stay open while their domain is in reset (``enable | reset``), as the other clock gates do, so that a
+macro sees edges during reset exactly as before, with ``ce_in`` low. In scan shift the test enable (``scan_en``)
+opens every gate, so the macros are clocked on every shift cycle with ``ce_in`` held low by the registers that
+drive it, which are in the chains, or taking whatever the chains shift into them. The macros hold no scan state and
+their contents are not part of any test, so a write during shift is harmless. The gate count bench counts only
+cycles with reset and ``scan_en`` low.
+
+Clock tree
+~~~~~~~~~~
+
+The gates stand beside their macros' clock pins, 2.8 to 6.4 um away on the final layout (``make gated-macro-gates``).
+The tree builder takes each gate as a sink of the register tree and puts one buffer between the gate and its
+macro. We expected the macros' clock pins to move later by the gate's delay, about 30 ps, and hold on the macro
+inputs to get worse. The tree builder balanced the gated branches instead: on the final layout the gates are
+clocked at 151.6 to 160.6 ps and the macro pins at 211.8 to 218.4 ps (mean 215.1 ps, latest 235.3 ps), against a mean of 243.0
+ps at the flops, so the macros keep release 2.0's lead of about 28 ps over the flops (SS, ``make
+check-clock-tree``). At FF the registers that launch into each macro are clocked within 9 ps of the macro, and the
+worst hold slack on a macro input is +7.5 ps (``make macro-hold``).
