@@ -69,6 +69,21 @@ def file_list(mutant, rtl, path):
             if entry.startswith("rtl/"):
                 entry = os.path.join(rtl, os.path.relpath(entry, "rtl"))
             stream.write(entry + "\n")
+        if "force_low" in mutant:
+            stream.write(force_file(mutant, os.path.dirname(path)) + "\n")
+
+
+# Inputs that a bench leaves unconnected float in the four-state simulator and start random in Verilator, so a
+# module bound into the bench holds the named ones low from the start
+def force_file(mutant, folder):
+    path = os.path.join(folder, "force_low.sv")
+    with open(path, "w") as stream:
+        stream.write("module mutant_force_low;\n\n  initial begin\n")
+        for signal in mutant["force_low"]:
+            stream.write(f"    force {mutant['top']}.{signal} = '0;\n")
+        stream.write("  end\n\nendmodule\n\n")
+        stream.write(f"bind {mutant['top']} mutant_force_low u_mutant_force_low ();\n")
+    return path
 
 
 # A unit mutant is killed when its bench passes on the RTL and fails on the copy in every run; a bench that

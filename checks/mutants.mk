@@ -11,9 +11,9 @@ SBY ?= sby
 
 .PHONY: mutant-proofs unit-store-reset unit-twiddle unit-interp-lead unit-bin-out-reset
 
-# Release 1.4's patched copy holds the RTL of the later survivors
+# Release 1.4's and release 2.1's patched copies hold the RTL of the later survivors
 mutant-proofs: THREADS = $(MUTANT_THREADS)
-mutant-proofs: $(METAL_SRC)/rtl.applied
+mutant-proofs: $(METAL_SRC)/rtl.applied $(GATED_SRC)/rtl.applied
 	mkdir -p $(MUTANT_DIR)
 	$(PYTHON) checks/mutant_checks.py --mutants $(MUTANT_LIST) --out $(MUTANT_DIR) --threads $(MUTANT_THREADS) \
 	  --sim '$(call sim_run,{files},{top},{seed},{plusargs})' --sim-param '$(call sim_param,FFT_PAR,{value})' \
