@@ -13,6 +13,8 @@ COMPACT_DRC_UNCHECKED ?= checks/compact_drc_windows.txt
 COMPACT_DRC_DRAWN ?= checks/compact_drc_signoff_windows.txt
 COMPACT_WINDOW_DRC_DIR ?= $(COMPACT_DRC_DIR)/window_drc
 COMPACT_DRC_TABLE ?= runs/release-2.0-drc.txt
+# Sign-off's marker files whose rules join the bar, none for release 2.0
+COMPACT_DRC_STOCK ?=
 
 compact_signoff_log = $(if $(COMPACT_SIGNOFF_LOG),--signoff-log $(COMPACT_SIGNOFF_LOG))
 
@@ -29,7 +31,7 @@ compact-drc-windows:
 # of the kit cell it lies in shows it alone.
 compact_window_drc_run = $(KLAYOUT_PYTHON) checks/window_drc.py --deck $(KIT)/drc/asap7.lydrc --halo $(WINDOW_DRC_HALO) \
   --threads $(THREADS) $(window_drc_cells) --gds $(1) --def $(COMPACT_PNR)/labasa_pnc.def $(2) \
-  --calibration $(COMPACT_DRC_DRAWN) --out $(3)
+  --calibration $(COMPACT_DRC_DRAWN) $(addprefix --stock-markers ,$(COMPACT_DRC_STOCK)) --out $(3)
 
 compact-window-drc:
 	$(call compact_window_drc_run,$(COMPACT_PNR)/labasa_pnc.gds,--windows $(COMPACT_DRC_UNCHECKED),$(COMPACT_WINDOW_DRC_DIR))

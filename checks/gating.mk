@@ -25,10 +25,13 @@ gated-macro-gates-bad:
 	@echo "PASS  gated-macro-gates-bad: the check failed on release 2.0's layout, which has no macro clock gate"
 
 # DRC of every window, as for release 2.0: the windows that sign-off's draw
-# leaves out are checked by the kit's deck one by one
+# leaves out are checked by the kit's deck one by one. Release 2.1's draw holds
+# no GATE.S.1 mark, a rule that sign-off reports as stock on release 2.0, so
+# the rules of both releases' sign-off markers join the bar.
 GATED_DRC := COMPACT_BUILD=$(GATED_BUILD) COMPACT_SIGNOFF_DIR=build/signoff/labasa_pnc_compact_gated \
   COMPACT_DRC_UNCHECKED=checks/gated_drc_windows.txt COMPACT_DRC_DRAWN=checks/gated_drc_signoff_windows.txt \
-  COMPACT_DRC_TABLE=runs/release-2.1-drc.txt
+  COMPACT_DRC_TABLE=runs/release-2.1-drc.txt \
+  COMPACT_DRC_STOCK="build/signoff/labasa_pnc_compact/drc/violations.txt build/signoff/labasa_pnc_compact_gated/drc/violations.txt"
 
 .PHONY: gated-drc-windows gated-window-drc gated-drc-table
 

@@ -280,6 +280,10 @@ def main():
     parser.add_argument("--calibration",
                         help="without --reference: file of windows that sign-off's own draw checked and passed on the "
                              "final layout; they are run the same way, and their marks' classes are the bar")
+    parser.add_argument("--stock-markers", action="append", default=[],
+                        help="without --reference: sign-off's drc/violations.txt of a run on the same kit and cells; "
+                             "the rules of its markers, which sign-off reports as those that stock blocks break "
+                             "and does not judge, join the bar")
     parser.add_argument("--window-size", type=float, default=10.0, help="about this many um, as sign-off divides the die")
     parser.add_argument("--deck", default=kit_deck)
     parser.add_argument("--klayout", default="klayout")
@@ -345,6 +349,27 @@ def main():
     windows = to_windows(texts)
     if not windows:
         fail("no window given")
+    # Rules that sign-off reports as stock on a run of the same kit and cells
+    stock_rules = set()
+    for path in args.stock_markers:
+        if args.reference:
+            fail("--stock-markers widens the bar of sign-off's windows and is not taken with --reference")
+        if not os.path.isfile(path):
+            fail(f"no file {path}")
+        rules = set()
+        for number, line in enumerate(open(path), 1):
+            fields = line.split()
+            try:
+                if len(fields) != 5:
+                    raise ValueError
+                [float(value) for value in fields[1:]]
+            except ValueError:
+                fail(f"{path}:{number}: not a rule and four coordinates")
+            rules.add(fields[0])
+        if not rules:
+            fail(f"no marker in {path}")
+        stock_rules |= rules
+
     calibration = []
     if args.calibration:
         if args.reference:
@@ -512,9 +537,11 @@ def main():
     # A mark of any other class fails unless it is a kit cell's own.
     if not references:
         allowed = set()
+        seen = set()
         for window in calibration:
             violations = outcome[(window, "final")][0] or []
-            allowed |= {rule for rule, box in violations if db.Box(*box).touches(cores[window])}
+            seen |= {rule for rule, box in violations if db.Box(*box).touches(cores[window])}
+        allowed = seen | stock_rules
         table = []
         summary = []
         own_table = []
@@ -591,7 +618,9 @@ def main():
                  f"sign-off's windows: {len(calibration)} run for the bar, "
                  f"{len(failed) - len(judged_failed)} without a result"
                  + ("" if calibration else ", so every mark that is not a kit cell's own fails"),
-                 f"classes in sign-off's windows: {', '.join(sorted(allowed)) or 'none'}",
+                 f"classes in sign-off's windows: {', '.join(sorted(seen)) or 'none'}",
+                 f"classes that sign-off names as stock in {', '.join(args.stock_markers) or 'no file'}: "
+                 f"{', '.join(sorted(stock_rules)) or 'none'}",
                  f"marks of those classes in the judged windows: {listed_marks}, counted by rule below",
                  f"deck: {args.deck}",
                  f"final: {args.gds}",
