@@ -88,8 +88,8 @@ ci-compact:
 	$(MAKE) -j 1 compact-place compact-check-floorplan compact-equiv-placed compact-early
 
 ci-gated:
-	$(MAKE) -j 1 gated-sim-bench gated-ci-bench gated-gate-count gated-place gated-check-floorplan gated-equiv-placed \
-	  gated-early
+	$(MAKE) -j 1 gated-sim-bench gated-ci-bench gated-gate-count gated-gate-count-two-state gated-place \
+	  gated-check-floorplan gated-equiv-placed gated-early
 
 # Every release from a clean checkout to GDS, the whole sign-off and the project's own checks:
 # release 1.1 as built by the flow, release 1.2 as the ECO on its routed database,
