@@ -17,7 +17,9 @@ I1 to I5 come from a review of the release 1.4 change (the idle interrupt as a m
 made before the work, and I6 to I14 from the plan, the stage and the trial runs of that change. The run record
 Release 1.4 gives their runs. D1 to D5 come from a review of the release 2.0 change (release 1.4's function laid
 out anew on the modem top's 243 x 162 um slot) made before the work, and D6 to D10 from its trial layouts and
-sign-off, which the run record Release 2.0 gives. Each serious finding has a test or a run that covers it. Bench runs are named by their
+sign-off, which the run record Release 2.0 gives. G1 to G5 come from a review of the release 2.1 change (a clock
+gate ahead of each macro, for power) made before the work, and G6 to G10 from its layout, sign-off and checks,
+which the run record Release 2.1 gives. Each serious finding has a test or a run that covers it. Bench runs are named by their
 ``+test=`` argument. All twelve pass in Verilator, through sign-off's bench check, and in the four-state simulator
 (``make sim-bench``). Sign-off's coverage check passes its 90% bars on lines and branches, and its mutant check
 passes with 27 of 30 mutants caught (20 of 20 in the control logic). The four-state reset-only simulation, the scan
@@ -862,3 +864,104 @@ says what has run and what has not.
        cell is within 20 um, and stops after four more rounds.
      - The spare stage's figures (``placed.txt``).
      - Pass: reach at most 19.95 um (median 7.89 um) with 86 clusters; no extra round was needed.
+   * - G1
+     - The enable list must match the RTL's access paths. A twiddle read over AXI4-Lite (entry r at 0x800 + 4r
+       while BUSY is low) is a leg read (``leg_enable = access | leg_read`` in ``pnc_twiddle``), so a leg gate
+       enabled by the loads and the butterfly's reads alone gives ``u_leg_1`` no edge and the 512 read-backs of
+       test=registers return the previous word. There is no bridge read from the store. At P = 4 a load beat
+       writes two banks and an output read reads two, so a gate per set would clock two idle banks on 1,024 cycles
+       a symbol.
+     - Serious
+     - One gate per macro, in its wrapper, each enabled by the register that drives its ``ce_in`` (``ram_enable``,
+       ``bank_enable``, ``access | leg_read``), open in reset and in shift.
+     - test=registers and test=workload on the gated copy in both simulators (sign-off ``bench``, ``make
+       gated-sim-bench``); ``make gated-gate-count`` (G3).
+     - Pass: all twelve runs in both simulators. In test=registers each leg has 12,838 accesses and as many edges,
+       the AXI4-Lite reads among them.
+   * - G2
+     - With the schedule's counts the block should read about 107 mW, and a goal above 121 mW would still pass
+       with all eight bank gates stuck open.
+     - Serious
+     - The goal is 112.0 mW, which fails if the gates of any group stay open (banks about 121, store about 115,
+       legs about 113 mW), and the power by macro shows each group's saving.
+     - Sign-off ``goals``; ``make gated-power-table`` (``runs/release-2.1-power.txt``).
+     - Pass: 103.6 mW against 136.1 mW on release 2.0. The store saves 8.6 mW, the legs 6.9 mW and the banks
+       16.5 mW (8.5, 6.4 and 14.4 mW in the plan's estimate, which counts steady symbols only), and the 14 gates
+       draw 0.02 mW.
+   * - G3
+     - The gates stay open in reset and in shift, so a check that fails on any macro clock edge without an access
+       fails a correct design. A mutant that ties an enable high changes no output.
+     - Serious
+     - A bench bound into both wrappers counts each macro's clock edges against its accesses on the cycles with
+       reset and ``scan_en`` low, under the top bench's workload and registers runs, as the project's own power
+       check.
+     - ``make gated-gate-count``; ``make gated-gate-count-bad`` (bank b1's gate tied open).
+     - Pass: every macro's edges equal its accesses in both runs. The copy with bank b1's gate open still passes
+       the top bench and fails the count on that bank alone (46,747 edges, 14,336 accesses). Sign-off's mutant
+       check did not replace that mutant by a proof: it is a survivor of the gated copy's draw (G6).
+   * - G4
+     - One driver sends each bit of the store's write data to all three store macros, so the branch to
+       ``u_ram_2`` runs 87 um over the store on M6. A buffer at its pins only moves that run, and a packing
+       register per macro adds 256 to 512 flops, an RTL change beyond the gating that moves the chains off 639
+       or 640 and adds up to half a point of utilization.
+     - Minor
+     - The single driver stays. The run record gives those nets' wire length and power.
+     - Run record Release 2.1 (``checks/store_write_nets.py`` on both layouts).
+     - Pass: 256 nets, 32,691 um of wire (20,637 um on M6), 0.059 mW of switching power at their drivers, against
+       32,419 um and 0.058 mW on release 2.0.
+   * - G5
+     - The spare clusters stand inside the pin channels. Repair puts buffers there, and the store's west channel
+       is 84 um long and closed at the core edge, so the 20 um reach puts clusters back in the channels.
+     - Minor
+     - The channel clusters stay, are counted, and their track use is stated in the plan's channel table.
+     - The spare stage's figures (``placed.txt``) and the plan's channel table.
+     - Pass: 23 of 87 clusters stand in channels (7 in each store channel, 9 in the six bank and leg channels),
+       with 175 um of tie wiring on M2 to M4 there, against about 1,190 free vertical tracks in a store channel.
+   * - G6
+     - The gated copy changes the RTL, so sign-off draws a new set of mutants. It caught 26 of 30. Survivors 3, 12
+       and 13 are the same changes as M1 to M3 of release 1.1 (the store's enables kept through reset, bit 1 of
+       the interpolator's base, the twiddle done flag's reset value), and survivor 5 ties bank b1's gate enable
+       high.
+     - Minor
+     - The existing benches and proof of M1 to M3 run on the gated copy as well (``checks/mutants.toml``), and the
+       gate count bench answers survivor 5 (G3).
+     - ``make mutant-proofs``; ``make gated-gate-count-bad``.
+     - Pass: ``make mutant-proofs`` 10 of 10. The store reset bench fails on the gated mutated copy in all eight
+       runs (FFT_PAR 4 and 8, both simulators, two seeds) and the twiddle bench in all four, and the interpolator
+       proof holds on both gated copies, as on release 1.1's. The store bench leaves the store's new ``scan_en``
+       unconnected, so its entry holds it low by a bound module (``force_low``).
+   * - G7
+     - Repair's don't-use list leaves the clock inverters open to data nets, and a trial layout of release 2.0 had
+       a ``CKINVDCx20`` on a scan chain's output (D8).
+     - Minor
+     - Release 2.1's settings (``flow/compact_gated.tcl``) add ``CKINVDC*`` to the list, so earlier releases
+       rebuild unchanged. The tree takes its buffers from its own list.
+     - ``make gated-dont-use`` and ``make gated-dont-use-bad`` (release 2.0's settings); the final netlist.
+     - Pass: all 20 clock inverter views barred on release 2.1 and open on release 2.0's settings. The final
+       netlist has no clock inverter.
+   * - G8
+     - Release 2.0's hold buffers moved from the SRAM inputs to the input ports against release 1.4 (152 and 506
+       against 211 and 464), and the gated macro clocks could make hold on the macro inputs worse.
+     - Minor
+     - The cause was found (run record Release 2.1): the twiddle legs' clocks now land 2.6 to 7.4 ps after the
+       ``lite_clk`` registers that drive their write data, against 8.7 to 9.5 ps, and the ``s_axis`` capture
+       registers behind the front-end clock mux are clocked later in shift. Hold on every macro input at FF is
+       listed by ``make macro-hold``.
+     - ``make macro-hold`` and ``make gated-hold-buffers`` on both layouts.
+     - Pass: worst hold on a macro input +7.5 ps (bank b0 address) against +7.4 ps on release 2.0; 63 SRAM-input
+       hold buffers against 152, 665 in all against 680.
+   * - G9
+     - We expected the macros' clock pins to move later by the gate's delay.
+     - Minor
+     - None needed: the tree builder takes each gate as a sink, puts one buffer between gate and macro, and
+       balances the gated branches.
+     - ``make check-clock-tree`` (gates and macro pins listed).
+     - Pass: macro pins at 211.8 to 218.4 ps against 243.0 ps mean at the flops, 41.4 ps of skew, clk at most
+       274.7 ps (SS).
+   * - G10
+     - With the clocks gated, the macro model no longer turns its read data unknown after an idle cycle, so the
+       bench no longer sees a read of stale data on the gated copy.
+     - Minor
+     - The gated copy changes no read-data use, and CI runs the bench on release 2.0's ungated copy beside it.
+     - ``make metal-bench`` and ``make metal-sim-bench`` in CI beside the gated runs.
+     - Pass in both simulators.

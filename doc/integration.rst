@@ -468,6 +468,58 @@ metal beside a flop of its own leaf. The DFT flow of the modem should take the c
 netlist. The derivative has 86 spare clusters of 14 spares and two tie cells each (three NOR2 and three INV
 where release 1.3's clusters had two of each), placed with the logic before routing, none on a chain.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with each SRAM macro's clock gated off on the cycles that do not access it. Its
+registers, ports, reset behaviour and function are release 2.0's, and ID still reads 0x504E4303, since software
+sees the same block. It is a new netlist with 14 more clock gates and a new layout on the same slot, so it is a new
+mask set. The top tells the two apart by their views, not by a register:
+
+================================= ================================== ==================================
+View                              Release 2.0                        Release 2.1
+================================= ================================== ==================================
+Outline (die, LEF ``SIZE``)       243.000 x 162.000 um               243.000 x 162.000 um
+Macro clock gates (netlist)       none                               14, ``u_*.u_gate.u_cell`` in each
+                                                                     SRAM wrapper
+Pin table                         ``doc/pins_compact.rst``           ``doc/pins_compact_gated.rst``
+Views                             ``build/compact/views``            ``build/gated/views``
+Power at TT, workload run         136.1 mW                           103.6 mW
+================================= ================================== ==================================
+
+The outline, the supplies, the bumps and the pin edges are release 2.0's, but the pin positions come from the new
+layout, and the committed pin table is checked against it. The views keep the names ``labasa_pnc.*``, so a top
+must never read the two releases' views together. The power figure is the one to budget: the macros' clock pins
+took about 41 mW of release 2.0's 136.1 mW, and release 2.1 clocks them only on their accesses (plan, Macro clock
+gating). Static IR drop falls with it, to 1.05% on VDD and 1.14% on VSS against 1.48% and 1.60%.
+
+Timing at the ports, from flat timing of each final netlist at SS as for release 2.0 (``make check-timing-model``,
+``flat_ports_slow.tsv`` in each release's views). The budgets of the specification hold for both, and a top timed
+on release 2.0's models must be timed again with release 2.1's:
+
+========================================== ================ ================
+Figure at the pins (SS)                    Release 2.0      Release 2.1
+========================================== ================ ================
+``s_axis_*`` setup, hold (``fe_clk``)      223.4, 69.5 ps   199.8, 81.3 ps
+``s_axis_tready`` clock to output          276.2 to 406.6   273.2 to 384.4
+``est_*`` setup, hold                      124.9, 179.5 ps  96.3, 180.8 ps
+``est_ready`` clock to output              363.6 to 549.1   354.6 to 449.2
+``m_axis_tready`` setup, hold              92.1, 162.9 ps   76.2, 179.8 ps
+``m_axis_*`` clock to output               316.7 to 514.1   317.2 to 519.1
+AXI4-Lite inputs setup, hold               291.0, 196.4 ps  334.1, 208.6 ps
+AXI4-Lite outputs and ``irq`` to output    315.4 to 581.4   330.2 to 485.2
+``scan_in`` setup, hold (``clk``)          1.7, 183.7 ps    -7.1, 186.8 ps
+``scan_out`` clock to output               317.4 to 505.8   330.1 to 525.4
+========================================== ================ ================
+
+``make gated-compare-models`` lists every arc of the SS, TT and FF models against release 2.0's. No arc or pin is
+added or missing. The largest change is the output slew of ``m_axis_tvalid`` (174 ps faster at SS), and the clock
+tree arcs of ``clk`` grow by up to 16 ps at SS, with the tree.
+
+In scan shift the gates are open, so the macros take every shift clock, as on release 2.0. The chains are the new
+layout's own, 16 of 639 or 640 flops (no flop was added), and chain 5 again holds the ``lite_clk`` flops with room
+for one more. The DFT flow of the modem should take the chain order from release 2.1's netlist.
+
 Seven-layer set-up
 ------------------
 

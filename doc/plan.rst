@@ -998,8 +998,8 @@ Enable timing
 ~~~~~~~~~~~~~
 
 The gate is a latch and an AND. The latch is open while the clock at the gate is low, so the enable must settle
-before the rising edge at the gate, which stands upstream of the macro's pin. Each enable comes from a register on
-the ungated clk through at most an OR, so it has a full cycle less the gate's setup. The worst path into each
+before the rising edge at the gate, which stands upstream of the macro's pin. Each enable comes from registers on
+the ungated clk through an OR, so it has a full cycle less the gate's setup. The worst path into each
 enable starts at the core reset's synchronizer, whose net reaches every gate through the ``| reset`` term. At
 placement the enables had 405.9 to 578.5 ps of setup slack (SS, ideal clocks, ``make gated-macro-gates``), and on
 the final layout 328.9 to 505.2 ps at SS and 119.7 to 190.7 ps of hold slack at FF. Sign-off's timing gives
@@ -1010,19 +1010,20 @@ Reset and scan
 
 The gates stay open while their domain is in reset (``enable | reset``), as the other clock gates do, so that a
 macro sees edges during reset exactly as before, with ``ce_in`` low. In scan shift the test enable (``scan_en``)
-opens every gate, so the macros are clocked on every shift cycle with ``ce_in`` held low by the registers that
-drive it, which are in the chains, or taking whatever the chains shift into them. The macros hold no scan state and
-their contents are not part of any test, so a write during shift is harmless. The gate count bench counts only
-cycles with reset and ``scan_en`` low.
+opens every gate, so the macros take every shift clock, as on release 2.0. The registers that drive ``ce_in`` and
+``we_in`` are in the chains, so during shift the macros read and write whatever the chains pass through those
+registers. No test relies on the macros' contents, and their read data reach only registers that the next shift
+overwrites. The gate count bench counts only cycles with reset and ``scan_en`` low.
 
 Clock tree
 ~~~~~~~~~~
 
-The gates stand beside their macros' clock pins, 2.8 to 6.4 um away on the final layout (``make gated-macro-gates``).
-The tree builder takes each gate as a sink of the register tree and puts one buffer between the gate and its
-macro. We expected the macros' clock pins to move later by the gate's delay, about 30 ps, and hold on the macro
-inputs to get worse. The tree builder balanced the gated branches instead: on the final layout the gates are
-clocked at 151.6 to 160.6 ps and the macro pins at 211.8 to 218.4 ps (mean 215.1 ps, latest 235.3 ps), against a mean of 243.0
-ps at the flops, so the macros keep release 2.0's lead of about 28 ps over the flops (SS, ``make
-check-clock-tree``). At FF the registers that launch into each macro are clocked within 9 ps of the macro, and the
-worst hold slack on a macro input is +7.5 ps (``make macro-hold``).
+The gates stand beside their macros' clock pins, 2.8 to 6.4 um away on the final layout (``make
+gated-macro-gates``). The tree builder takes each gate as a sink of the register tree and puts one buffer between
+the gate and its macro. We expected the macros' clock pins to move later by the gate's delay, about 30 ps, and
+hold on the macro inputs to get worse. The tree builder balanced the gated branches instead. On the final layout
+the gates are clocked at 151.6 to 160.6 ps and the macro pins at 211.8 to 218.4 ps (mean 215.1 ps, latest 235.3
+ps), against a mean of 243.0 ps at the flops, so the macros keep release 2.0's lead of about 28 ps over the flops
+(SS, ``make check-clock-tree``). At FF the registers that launch into each macro are clocked within 9 ps of the
+macro. The worst hold slack on a macro input is +7.5 ps in the flow's timing (``make macro-hold``) and +6.3 ps in
+sign-off's, on a store address.

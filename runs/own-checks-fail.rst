@@ -351,3 +351,43 @@ contradicts.
 ``rst_n`` that may rise after one ``clk`` edge, counterexample at step 1, and a trajectory clock gate without
 ``issuing`` and the divider's count, step 3), and the two new benches fail on their mutated copies (design review
 I14).
+
+Release 2.1
+-----------
+
+Each check that release 2.1 adds was seen to fail on a bad input, and to pass on release 2.1's own files.
+
+The gate count bench (``make gated-gate-count-bad``) ran on a copy of the gated RTL with bank b1's gate enable
+tied high, the change of sign-off's surviving mutant 5. The top bench still passed, and the count failed on that
+bank alone:
+
+.. code-block:: text
+
+   gate count: FAIL dut.u_fft.u_bank_b1: 46747 macro clock edges, 14336 accesses
+   gate count: FAIL, 1 of 14 macros
+
+The macro gate check (``make gated-macro-gates-bad``) failed on release 2.0's layout, which has no gate ahead of
+any macro (``FAIL  0 macros with a gate, 14 expected``), and the enable slack table (``make gated-enable-slack``
+with ``GATED_SIGNOFF_DIR`` set to release 2.0's sign-off) failed with no gate at either corner. The don't-use check
+(``make gated-dont-use-bad``) failed on release 2.0's settings:
+
+.. code-block:: text
+
+   FAIL  dont-use: 20 clock inverter views open to repair, such as CKINVDCx10_ASAP7_75t_L
+
+The power table (``make gated-power-table-bad``) refused four copies of release 2.0's sign-off folder, each with
+one fault, each with its own message:
+
+.. code-block:: text
+
+   FAIL  power table: macro missing: u_front.u_store.u_ram_1.u_macro is not in .../missing_macro/power/instances.tsv
+   FAIL  power table: .../short_line/power/instances.tsv:389021: cannot read the line 'clkbuf_0__011724_\tBUFx16f_ASAP7_75t_L\t1.4569001223208033e-6'
+   FAIL  power table: .../cut_number/power/instances.tsv:389021: total 3.2304628803103697e-06 W is not the sum of its parts in ...
+   FAIL  power table: after: the classes add up to 136.121 mW, sign-off's power_mw is 137.121 mW (.../high_total/report.json)
+
+The macro hold check (``make macro-hold``) was run by hand on three bad inputs: a scratch copy of release 2.0's
+database with ``u_bank_b3`` removed (``FAIL final.odb holds 13 macros, not 14``), constraints with the hold
+uncertainty raised to 20 ps (35 pin groups negative, such as bank a0's write data at -4.3 ps), and a results folder
+without the fast parasitics (``no file .../labasa_pnc_fast.spef``). The channel spares count failed when told to
+expect seven channels on release 2.1's DEF (``8 soft blockages, 7 channels expected``), and the store write net
+count failed when told to expect 700 write data pins (``768 write data pins reached, 700 expected``).

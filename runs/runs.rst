@@ -53,6 +53,9 @@ Release 2.0 sign-off        48d3224   sign-off     +45.2   0       +4.9   0     
 Five releases, clean        ea6dd51   sign-off     +45.2   0       +4.9   0          0     9,240        release-2.0.rst
 Release 2.0, release bars   ea6dd51   sign-off     +45.2   0       +4.9   0          0     9,240        release-2.0.rst
 Kit deck, 340 windows       48d3224   own check    -       -       -      -          0     -            release-2.0.rst
+Gated layout                10e2535   route        +43.1 f 0       +7.4 f 2 edges    0     -            release-2.1.rst
+Release 2.1 sign-off        10e2535   sign-off     +47.5   0       +6.3   0          0     9,224        release-2.1.rst
+Kit deck, 340 windows, 2.1  bd9cd70   own check    -       -       -      -          7     -            release-2.1.rst
 =========================== ========= ============ ======= ======= ====== ========== ===== ============ ==========================
 
 \* synthesis's own layout estimate of the miss, worst clock. Area is standard cells without the macros. The
@@ -60,4 +63,6 @@ hold trials ran on uncommitted changes to 095efc7 (``+``), whose flow commit c23
 sign-off's slack, clocks and electrical groups on the trial's layout, and ``f`` marks the flow's own timing where
 sign-off did not run. From release 1.3 on the area includes the 145.7 um2 of spare and tie cells, and on release
 2.0 its own 140.4 um2. The compact trials ran on uncommitted changes to 455f3cf, whose settings 7826441 holds with
-the spares and the new stitch order; "timing and IR" is sign-off without the function and deck groups.
+the spares and the new stitch order; "timing and IR" is sign-off without the function and deck groups. The
+gated layout's overflow is the tracks over the adjusted capacity with free tracks on every edge (GRT-9010), and
+the first window DRC of release 2.1 failed seven windows on GATE.S.1 before the bar took sign-off's stock rules.
