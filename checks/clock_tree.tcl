@@ -182,17 +182,25 @@ if {$mode eq "func"} {
     if {[get_name [get_lib_cells -of_objects $cell]] ni $macro_masters} {
       continue
     }
-    # The tree may buffer the gate's output
-    set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-    set buffers 0
-    while {![string match ICG* [get_name [get_lib_cells -of_objects $gate]]]} {
-      set inputs [get_pins -of_objects $gate -filter "direction == input"]
-      if {[llength $inputs] != 1 || $buffers == 8} {
-        set gate ""
+    # The tree may buffer the gate's output. A walk that reaches a port, a cell
+    # of more than one input or a ninth buffer finds no gate.
+    set net [get_nets -of_objects $pin]
+    set gate ""
+    for {set buffers 0} {$buffers < 9} {incr buffers} {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} {
         break
       }
-      incr buffers
-      set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $inputs] -filter "direction == output"]]
+      set cell_above [get_cells -of_objects $driver]
+      if {[string match ICG* [get_name [get_lib_cells -of_objects $cell_above]]]} {
+        set gate $cell_above
+        break
+      }
+      set inputs [get_pins -of_objects $cell_above -filter "direction == input"]
+      if {[llength $inputs] != 1} {
+        break
+      }
+      set net [get_nets -of_objects $inputs]
     }
     if {$gate eq ""} {
       continue
