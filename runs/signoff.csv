@@ -29,6 +29,21 @@ labasa_pnc_compact,setup_slack_ns,0.045248
 labasa_pnc_compact,synth_cells,52823
 labasa_pnc_compact,timed_endpoints,54772
 labasa_pnc_compact,wire_length_um,493586
+labasa_pnc_compact_gated,bench_latency_cycles,3734
+labasa_pnc_compact_gated,bench_symbol_cycles,4578
+labasa_pnc_compact_gated,cell_area_um2,9224.15
+labasa_pnc_compact_gated,core_area_um2,37635.1
+labasa_pnc_compact_gated,die_area_um2,39366
+labasa_pnc_compact_gated,excepted_endpoints,168
+labasa_pnc_compact_gated,exceptions,11
+labasa_pnc_compact_gated,hold_slack_ns,0.006323
+labasa_pnc_compact_gated,max_delays_ns,6.795
+labasa_pnc_compact_gated,period_ns,0.909
+labasa_pnc_compact_gated,power_mw,103.628
+labasa_pnc_compact_gated,setup_slack_ns,0.047456
+labasa_pnc_compact_gated,synth_cells,52770
+labasa_pnc_compact_gated,timed_endpoints,54814
+labasa_pnc_compact_gated,wire_length_um,502466
 labasa_pnc_eco,bench_latency_cycles,3734
 labasa_pnc_eco,bench_symbol_cycles,4578
 labasa_pnc_eco,cell_area_um2,9102.57
