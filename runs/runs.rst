@@ -56,6 +56,8 @@ Kit deck, 340 windows       48d3224   own check    -       -       -      -     
 Gated layout                10e2535   route        +43.1 f 0       +7.4 f 2 edges    0     -            release-2.1.rst
 Release 2.1 sign-off        10e2535   sign-off     +47.5   0       +6.3   0          0     9,224        release-2.1.rst
 Kit deck, 340 windows, 2.1  bd9cd70   own check    -       -       -      -          7     -            release-2.1.rst
+Kit deck rerun, stock rules 9f8d64f   own check    -       -       -      -          0     -            release-2.1.rst
+Six releases, clean         24d79d5   sign-off     +47.5   0       +6.3   0          0     9,224        release-2.1.rst
 =========================== ========= ============ ======= ======= ====== ========== ===== ============ ==========================
 
 \* synthesis's own layout estimate of the miss, worst clock. Area is standard cells without the macros. The
