@@ -330,6 +330,12 @@ window DRC and CI) gave SIGNOFF PASS with every check run and every recorded fig
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS labasa_pnc_compact_gated: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+``make ci`` now runs four chains of 4 threads, the fourth on release 2.1's gated copy. ``.ci/run`` on a clean clone
+of 1a74019 with an empty ``HOME`` passed in 19 minutes 10 seconds, with the release run above beside it for its
+first 9 minutes. A run before it, beside the window DRC and the release run, ended in 22 minutes 36 seconds with each
+chain's last step done, but its exit status was not kept, so it is not counted. An earlier one was stopped at its
+start, since a mistyped link had taken the lock files from beside the clone.
+
 What failed or went unchecked
 -----------------------------
 
