@@ -191,7 +191,8 @@ Resets
      - Asserted alone, it clears
      - After release
    * - ``rst_n``
-     - 16 ``clk`` cycles, with ``clk`` running and ``lite_phase`` toggling throughout
+     - 16 ``clk`` cycles, with ``clk`` running and ``lite_phase`` toggling throughout. ``fe_clk`` may run or
+       be stopped
      - The ``clk`` and ``lite_clk`` domains, with the estimate queue, the stores and both sides of the sample
        FIFO. The twiddle table and its holding register are kept
      - AXI4-Lite requests and ``est_ready`` within 16 ``clk`` cycles, ``s_axis_tready`` within 16 ``clk``

@@ -15,7 +15,9 @@ Clock        Frequency                    Relation
 ``clk``      1.1 GHz (0.909 ns)           Core clock, also used by the estimator and the equalizer
 ``lite_clk`` 550 MHz (1.818 ns)           ``clk`` divided by two inside the block, in the phase that
                                           ``lite_phase`` gives
-``fe_clk``   491.52 MHz (2.034 ns)        Front-end clock, asynchronous to both others
+``fe_clk``   491.52 MHz (2.034 ns)        Front-end clock, asynchronous to both others. It may stop
+                                          between any two samples and run again later, and the
+                                          stream then pauses
 ============ ============================ ===========================================================
 
 ``lite_clk`` is not a port. Its rising edges fall on the ``clk`` rising edges that end a cycle in which
@@ -137,9 +139,11 @@ symbol instead (see Symbol framing).
 Three stores of one symbol each hold the symbol arriving and the symbols waiting for their estimates. A symbol
 takes a free store at its sample 0 and gets the ``s_axis_tuser`` value of that sample as its number. The value on
 later samples is ignored. A store becomes free again when its symbol is discarded, or when the load has issued its
-last read of it, 578 ``clk`` cycles after the symbol starts. A store freed in a ``clk`` cycle serves a sample 0 from
-the next cycle on. With three stores the estimator can therefore lag its symbols by about one symbol period before
-a symbol finds no free store. The integration notes (section Symbol numbers) give the bound.
+last read of it, 578 ``clk`` cycles after the symbol starts (322 at FFT_PAR = 8). A store freed in a ``clk`` cycle
+serves a sample 0 from the next cycle on. Sample 0 reaches the store, where its store or its overflow is decided,
+2 to 5 ``clk`` cycles after the ``fe_clk`` edge that takes it. With three stores the estimator can therefore lag
+its symbols by about one symbol period before a symbol finds no free store. The integration notes (section Symbol
+numbers) give the bound.
 
 Symbol framing
 ~~~~~~~~~~~~~~
@@ -156,7 +160,8 @@ Case                                                Outcome
 No ``s_axis_tlast`` on sample 2047 (late or         FRAME_ERR. The symbol is discarded and samples are dropped up
 missing)                                            to and including the next ``s_axis_tlast``
 No free store at sample 0 (overflow)                OVERFLOW, DROPS[15:0] + 1. Samples are dropped up to and
-                                                    including the next ``s_axis_tlast``
+                                                    including the next ``s_axis_tlast``. No FRAME_ERR, whatever
+                                                    its ``s_axis_tlast``
 After any reset                                     Samples are dropped up to and including the first
                                                     ``s_axis_tlast``, without a flag
 =================================================== ===============================================================
@@ -209,9 +214,10 @@ The block sustains one symbol per 9,800 ``clk`` cycles. Without contention (``m_
 symbol already sent), the first beat of symbol m is valid at most 6,000 ``clk`` cycles after the estimate of
 symbol m + 1 is accepted. The last symbol of a burst, whose estimate carries ``est_last``, has no such estimate. It
 is ready once its own estimate is accepted and starts when the engine is free after its predecessor, so in a burst
-without gaps its first beat follows its predecessor's first beat by about 4,164 cycles. The testbench prints
-``FIGURE symbol_cycles N`` (workload at the full front-end rate, mean cycles between the last beats of consecutive
-symbols) and ``FIGURE latency_cycles N`` (paced symbols that bridge to a next estimate, the largest of those times).
+without gaps its first beat follows its predecessor's first beat by about 4,164 cycles (2,628 at FFT_PAR = 8).
+The testbench prints ``FIGURE symbol_cycles N`` (workload at the full front-end rate, mean cycles between the last
+beats of consecutive symbols) and ``FIGURE latency_cycles N`` (paced symbols that bridge to a next estimate, the
+largest of those times).
 
 Bins
 ----
@@ -302,12 +308,11 @@ reads 0x0000_0001.
   accepted at a later edge returns the counts since the clear. A read accepted before the write returns the
   earlier counts, even if its response is still waiting when the clear takes effect.
 * A drop counts in the ``clk`` cycle in which the block decides it: an overflow when sample 0 reaches the
-  store, a few cycles after it is taken at ``s_axis``, and a discard when the pairing compares the head records
-  (see Symbol numbers and pairing), which can be much later than the estimate's arrival. A discard sets EST_ERR
-  and counts in DROPS in the same ``clk`` cycle, so a DROPS clear and a W1C clear of EST_ERR written at the same
-  offset from a discard either both keep it or both lose it. Seen from the ports, the order of a clear and a
-  drop decided near it is therefore free, and such a drop may or may not be in the count that follows the
-  clear.
+  store (see Samples), and a discard when the pairing compares the head records (see Symbol numbers and
+  pairing), which can be much later than the estimate's arrival. A discard sets EST_ERR and counts in DROPS in
+  the same ``clk`` cycle, so a DROPS clear and a W1C clear of EST_ERR written at the same offset from a discard
+  either both keep it or both lose it. Seen from the ports, the order of a clear and a drop decided near it is
+  therefore free, and such a drop may or may not be in the count that follows the clear.
 * During ``rst_n`` and until the ``lite_clk`` side has seen the ``clk`` side leave reset, the readies are low,
   so a write to DROPS waits. Once accepted it clears as above the counts made since the release. A write
   accepted in the first cycle that the readies allow behaves in the same way.
@@ -436,13 +441,15 @@ in reset.
    * - ``rst_n`` alone
      - The ``clk`` and ``lite_clk`` domains: registers, estimate queue, stores, engine, output, both sides of
        the sample FIFO. Not the twiddle contents or holding register
-     - 16 ``clk`` cycles, with ``clk`` running and ``lite_phase`` toggling
+     - 16 ``clk`` cycles, with ``clk`` running and ``lite_phase`` toggling. ``fe_clk`` may run or be stopped
      - AXI4-Lite requests are accepted within 16 ``clk`` cycles after ``rst_n`` rises. A request presented
        earlier waits and then completes normally. ``est_ready`` rises within 16 ``clk`` cycles and
        ``s_axis_tready`` within 16 ``clk`` cycles plus 4 ``fe_clk`` cycles
    * - ``fe_rst_n`` alone
      - The ``fe_clk`` domain and both sides of the sample FIFO. The symbol being stored is discarded without a
-       flag. Waiting symbols, estimates, registers and the output go on
+       flag. A symbol whose ``s_axis_tlast`` was taken less than three ``clk`` cycles before ``fe_rst_n`` falls
+       may be kept or discarded. One taken earlier is kept. Waiting symbols, estimates, registers and the
+       output go on
      - 8 ``fe_clk`` cycles, with ``fe_clk`` running
      - ``s_axis_tready`` rises within 5 ``fe_clk`` cycles after ``fe_rst_n`` rises
    * - Both
@@ -468,7 +475,8 @@ Where requests meet
      - Outcome
    * - Twiddle store access while BUSY
      - SLVERR, no effect. BUSY is judged in the ``clk`` cycle in which the request reaches the store. An access
-       that reaches it while BUSY is 0 completes, and no symbol starts until it has.
+       that reaches it while BUSY is 0 is made in the store, and no symbol starts until it has been. Its response
+       may then wait for the master while symbols start.
    * - A twiddle write and a twiddle read waiting at once
      - The write goes first. The read then returns the new entry, or SLVERR if a symbol started in between.
    * - A write of entry r < 256 while BUSY
@@ -480,7 +488,7 @@ Where requests meet
        pairing and the flags go on, so waiting symbols may overflow the stores.
    * - SCALE, N_CP or N_CP_LONG written while a symbol is under way
      - The symbol keeps the values taken at its start. The next symbol to start takes the new value. When the
-       write's response and the start are within two ``clk`` cycles of each other, either value is allowed.
+       write's handshake edge and the start are within two ``clk`` cycles of each other, either value is allowed.
    * - A W1C clear and a new event on one flag in the same ``clk`` cycle
      - The event wins and the flag stays 1.
    * - Sample FIFO full
