@@ -18,14 +18,18 @@ include flow/eco.mk
 include eco/eco.mk
 include eco/idle/idle.mk
 include eco/gating/gating.mk
+include eco/repair/repair.mk
+include tests/unit/front/fifo_reset.mk
 include tests/unit/gating/gating.mk
 include flow/compact.mk
 include flow/gated.mk
+include flow/repair.mk
 include flow/spares.mk
 include checks/metal_checks.mk
 include checks/compact_drc.mk
 include checks/power_table.mk
 include checks/gating.mk
+include checks/repair.mk
 include checks/macro_hold.mk
 include checks/checks.mk
 include checks/hold_correlation.mk
@@ -37,8 +41,9 @@ include tests/unit/control/control.mk
 include tests/unit/fft/fft.mk
 
 .PHONY: ci ci-function ci-release ci-compact signoff release-inputs release-1.1 release-1.2 release-1.3 release-1.4 \
-  release-2.0 release-2.1 compare-release-2.0 compare-release-2.1 power-release-2.1 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 signoff-release-1.4 \
-  signoff-release-2.0 signoff-release-2.1 ci-gated cases check-cases check-model unit unit-front bench early clean
+  release-2.0 release-2.1 release-2.2 compare-release-2.0 compare-release-2.1 compare-release-2.2 power-release-2.1 \
+  signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 signoff-release-1.4 signoff-release-2.0 signoff-release-2.1 \
+  signoff-release-2.2 ci-repair cases check-cases check-model unit unit-front bench early clean
 
 # Model and vectors
 cases:
@@ -55,7 +60,7 @@ check-model: check-cases
 unit-front:
 	JOBS=$(THREADS) tests/unit/front/run_front.sh
 
-unit: unit-control unit-fft unit-front unit-store-reset unit-twiddle unit-interp-lead unit-bin-out-reset
+unit: unit-control unit-fft unit-front unit-store-reset unit-twiddle unit-interp-lead unit-bin-out-reset unit-fifo-reset unit-front-repair
 
 # Top-level bench, coverage and mutants through sign-off's function group
 bench:
@@ -65,16 +70,16 @@ bench:
 early: $(PNR_RESULTS)/placed.def
 	$(SIGNOFF) run $(CONFIG) --early $(PNR_RESULTS)/placed.def -j $(THREADS) --out build/signoff/early
 
-# What every landing must pass. The patches of releases 1.2, 1.4 and 2.1 are
-# applied and the patched RTL synthesized first; then four chains run side by
-# side: the function group, on release 1.1 and on release 1.4's patched copy
+# What every landing must pass. The patches of releases 1.2, 1.4, 2.1 and 2.2
+# are applied and the patched RTL synthesized first; then four chains run side
+# by side: the function group, on release 1.1 and on release 1.4's patched copy
 # (which holds release 1.2's patch too, release 1.2's own runs in its sign-off),
-# release 1.1's placement, release 2.0's placement, and release 2.1's gated copy
-# with its placement, each in its own build folders.
+# release 1.1's placement, release 2.0's placement, and release 2.2's copy with
+# the FIFO reset bench and its placement, each in its own build folders.
 CI_THREADS ?= 4
 ci:
-	$(MAKE) -j 1 eco-sources metal-sources metal-synth gated-sources gated-synth seven-layer THREADS=8
-	$(MAKE) -j 4 ci-function ci-release ci-compact ci-gated THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS)
+	$(MAKE) -j 1 eco-sources metal-sources metal-synth gated-sources repair-sources repair-synth seven-layer THREADS=8
+	$(MAKE) -j 4 ci-function ci-release ci-compact ci-repair THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS)
 
 ci-function:
 	$(MAKE) -j 1 check-model unit-fft unit-store-reset unit-twiddle unit-interp-lead unit-bin-out-reset test-seven-layer \
@@ -87,32 +92,36 @@ ci-release:
 ci-compact:
 	$(MAKE) -j 1 compact-place compact-check-floorplan compact-equiv-placed compact-early
 
-ci-gated:
-	$(MAKE) -j 1 gated-sim-bench gated-ci-bench gated-gate-count gated-gate-count-two-state gated-place \
-	  gated-check-floorplan gated-equiv-placed gated-early
+# The gate count bench runs on release 2.1's copy, whose SRAM wrappers release 2.2 keeps unchanged
+ci-repair:
+	$(MAKE) -j 1 unit-fifo-reset unit-fifo-reset-bad repair-sim-bench repair-ci-bench gated-gate-count \
+	  gated-gate-count-two-state repair-place repair-check-floorplan repair-equiv-placed repair-early
 
 # Every release from a clean checkout to GDS, the whole sign-off and the project's own checks:
 # release 1.1 as built by the flow, release 1.2 as the ECO on its routed database,
 # release 1.3 as the spare cells added to release 1.2's routed database, release 1.4
 # as the metal-only fix on release 1.3's, release 2.0, the derivative laid out anew
-# from release 1.4's patched synthesis, and release 2.1, the derivative with gated
-# macro clocks laid out anew from its own synthesis. Releases 1.1 to 1.4 are built
-# one after another and releases 2.0 and 2.1 beside them; each sign-off starts once
-# its own release is built, so the sign-offs run side by side, each on
-# SIGNOFF_THREADS threads. Three sign-offs took up to 39 GB of the machine's 47 GB,
-# so no more than three run at once: release 1.3's waits for release 2.0's to end,
-# release 1.4's for release 1.1's and release 2.1's for release 1.2's.
+# from release 1.4's patched synthesis, release 2.1, the derivative with gated
+# macro clocks laid out anew from its own synthesis, and release 2.2, release 2.1
+# with the sample FIFO's reset repaired, laid out anew the same way. Releases 1.1
+# to 1.4 are built one after another and releases 2.0 to 2.2 beside them; each
+# sign-off starts once its own release is built, so the sign-offs run side by
+# side, each on SIGNOFF_THREADS threads. Three sign-offs took up to 39 GB of the
+# machine's 47 GB, so no more than three run at once: release 1.3's waits for
+# release 2.0's to end, release 1.4's for release 1.1's, release 2.1's for
+# release 1.2's and release 2.2's for release 1.3's.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, SIGNOFF_FLAGS=--release runs the release bars
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 4
 SIGNOFF_JOBS ?= 6
 signoff:
 	$(MAKE) -j $(SIGNOFF_JOBS) signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 signoff-release-1.4 \
-	  signoff-release-2.0 signoff-release-2.1 compare-release-2.0 compare-release-2.1 power-release-2.1
+	  signoff-release-2.0 signoff-release-2.1 signoff-release-2.2 compare-release-2.0 compare-release-2.1 \
+	  compare-release-2.2 power-release-2.1
 
 # Shared by the chains below, so made once ahead of them
 release-inputs:
-	$(MAKE) -j 1 seven-layer eco-sources metal-sources metal-synth gated-sources gated-synth
+	$(MAKE) -j 1 seven-layer eco-sources metal-sources metal-synth gated-sources gated-synth repair-sources repair-synth
 
 release-1.1: release-inputs
 	$(MAKE) -j 1 gds own-checks check-power-sources check-pin-table views check-views check-timing-model
@@ -140,6 +149,13 @@ compare-release-2.0: release-1.4 release-2.0
 compare-release-2.1: release-2.0 release-2.1
 	$(MAKE) -j 1 gated-compare-models
 
+# After release 2.1's layout, for the same reason
+release-2.2: release-inputs release-2.1
+	$(MAKE) -j 1 repair-gds repair-checks repair-macro-gates
+
+compare-release-2.2: release-2.1 release-2.2
+	$(MAKE) -j 1 repair-compare-models
+
 # Power by class and by macro from the two sign-offs' reports
 power-release-2.1: signoff-release-2.0 signoff-release-2.1
 	$(MAKE) -j 1 gated-power-table
@@ -161,6 +177,9 @@ signoff-release-2.0: release-2.0
 
 signoff-release-2.1: release-2.1 | signoff-release-1.2
 	$(SIGNOFF) run $(GATED_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/labasa_pnc_compact_gated
+
+signoff-release-2.2: release-2.2 | signoff-release-1.3
+	$(SIGNOFF) run $(REPAIR_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/labasa_pnc_compact_repair
 
 clean:
 	rm -rf build/*

@@ -53,6 +53,33 @@ module pnc_front_tb;
   wire reset = core_sync[1];
   wire fe_reset = fe_sync[1];
 
+  // Sample FIFO resets: the write side two fe_clk edges after the core reset, the read side two clk
+  // edges after that. A front without these ports takes rst_n instead, and .* connects either set.
+  wire        rst_n = ~core_raw;
+  logic [1:0] fifo_write_sync = 2'b11;
+  logic [1:0] fifo_read_sync = 2'b11;
+
+  always @(posedge fe_clk or posedge core_raw) begin
+    if (core_raw) begin
+      fifo_write_sync <= 2'b11;
+    end else begin
+      fifo_write_sync <= {fifo_write_sync[0], reset};
+    end
+  end
+
+  wire fifo_write_reset = fifo_write_sync[1];
+  wire fifo_write_reset_async = core_raw | fifo_write_reset;
+
+  always @(posedge clk or posedge core_raw) begin
+    if (core_raw) begin
+      fifo_read_sync <= 2'b11;
+    end else begin
+      fifo_read_sync <= {fifo_read_sync[0], fifo_write_reset};
+    end
+  end
+
+  wire fifo_read_reset = fifo_read_sync[1];
+
   // Device
   logic [31:0]           s_axis_tdata = '0;
   logic [7:0]            s_axis_tuser = '0;
@@ -83,7 +110,6 @@ module pnc_front_tb;
     .clk                  (clk),
     .reset                (reset),
     .reset_async          (core_raw),
-    .rst_n                (~core_raw),
     .fe_clk               (fe_clk),
     .fe_reset             (fe_reset),
     .fe_reset_async       (fe_raw),
@@ -111,7 +137,8 @@ module pnc_front_tb;
     .frame_error_event    (frame_error_event),
     .estimate_error_event (estimate_error_event),
     .symbol_drop_event    (symbol_drop_event),
-    .estimate_drop_event  (estimate_drop_event)
+    .estimate_drop_event  (estimate_drop_event),
+    .*
   );
 
   // Case files

@@ -41,6 +41,33 @@ module pnc_sample_fifo_tb;
   wire reset = core_sync[1];
   wire fe_reset = fe_sync[1];
 
+  // Core reset per FIFO side: the write side two fe_clk edges after the core reset, the read side two
+  // clk edges after that. A FIFO without these ports takes reset and rst_n, and .* connects either set.
+  wire        rst_n = ~core_raw;
+  logic [1:0] write_sync = 2'b11;
+  logic [1:0] read_sync = 2'b11;
+
+  always @(posedge fe_clk or posedge core_raw) begin
+    if (core_raw) begin
+      write_sync <= 2'b11;
+    end else begin
+      write_sync <= {write_sync[0], reset};
+    end
+  end
+
+  wire write_reset_core = write_sync[1];
+  wire write_reset_core_async = core_raw | write_reset_core;
+
+  always @(posedge clk or posedge core_raw) begin
+    if (core_raw) begin
+      read_sync <= 2'b11;
+    end else begin
+      read_sync <= {read_sync[0], write_reset_core};
+    end
+  end
+
+  wire read_reset_core = read_sync[1];
+
   logic [31:0] s_axis_tdata = '0;
   logic [7:0]  s_axis_tuser = '0;
   logic        s_axis_tlast = 1'b0;
@@ -57,8 +84,6 @@ module pnc_sample_fifo_tb;
     .fe_reset       (fe_reset),
     .fe_reset_async (fe_raw),
     .clk            (clk),
-    .reset          (reset),
-    .rst_n          (~core_raw),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tuser   (s_axis_tuser),
     .s_axis_tlast   (s_axis_tlast),
@@ -68,7 +93,8 @@ module pnc_sample_fifo_tb;
     .smp_valid      (smp_valid),
     .smp_data       (smp_data),
     .smp_user       (smp_user),
-    .smp_last       (smp_last)
+    .smp_last       (smp_last),
+    .*
   );
 
   int errors = 0;

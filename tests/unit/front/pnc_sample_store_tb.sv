@@ -12,6 +12,7 @@ module pnc_sample_store_tb;
   localparam int DROP_ONE_SWEEP = 4;
 
   logic clk = 1'b0;
+  logic scan_en = 1'b0;
 
   always #0.4545 clk = ~clk;
 
@@ -66,7 +67,8 @@ module pnc_sample_store_tb;
     .frame_error_event    (frame_error_event),
     .estimate_error_event (estimate_error_event),
     .symbol_drop_event    (symbol_drop_event),
-    .estimate_drop_event  (estimate_drop_event)
+    .estimate_drop_event  (estimate_drop_event),
+    .*
   );
 
   // Register file on lite_clk, clk divided by two

@@ -1,13 +1,20 @@
 #!/bin/sh
 # Front cluster unit bench: writes the cases, builds at FFT_PAR 4 and 8 and runs every case
+# Usage: run_front.sh [RTL_DIR [OUT_DIR]], by default rtl/ into build/front
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/front
+source_dir=$(cd "${1:-$root/rtl}" && pwd)
+out=${2:-$root/build/front}
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
 verilator=${VERILATOR:-verilator}
 jobs=${JOBS:-4}
 cases="stream pairing errors resets fullscale"
-rtl="rtl/pnc_front.sv rtl/pnc_sample_fifo.sv rtl/pnc_sample_store.sv rtl/pnc_est_queue.sv rtl/pnc_complex_multiply.sv
-     rtl/pnc_trajectory.sv rtl/pnc_interp.sv rtl/pnc_derotator.sv rtl/pnc_sync.sv rtl/pnc_clock_gate.sv rtl/pnc_sram_256x256.sv"
+rtl=""
+for name in front sample_fifo sample_store est_queue complex_multiply trajectory interp derotator sync clock_gate \
+            sram_256x256; do
+  rtl="$rtl $source_dir/pnc_$name.sv"
+done
 models="tb/models/fakeram7_256x256.v tb/models/asap7_lvt_cells.v
         $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 cd "$root"
@@ -34,8 +41,8 @@ for par in 4 8; do
   done
   $verilator --binary --timing --assert -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     -GFFT_PAR=$par --top-module pnc_sample_store_tb --Mdir "$out/obj_store_p$par" -o sim \
-    tests/unit/front/pnc_sample_store_tb.sv rtl/pnc_sample_store.sv rtl/pnc_sram_256x256.sv rtl/pnc_axil_regs.sv \
-    tb/models/fakeram7_256x256.v > "$out/build_store_p$par.log" 2>&1
+    tests/unit/front/pnc_sample_store_tb.sv $source_dir/pnc_sample_store.sv $source_dir/pnc_sram_256x256.sv \
+    $source_dir/pnc_axil_regs.sv $source_dir/pnc_clock_gate.sv $models > "$out/build_store_p$par.log" 2>&1
   log=$out/run_p${par}_store.log
   timeout 600 "$out/obj_store_p$par/sim" > "$log" 2>&1 || true
   if tail -n 5 "$log" | grep -q "^BENCH PASS"; then
@@ -48,7 +55,7 @@ for par in 4 8; do
 done
 $verilator --binary --timing --assert -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --top-module pnc_sample_fifo_tb --Mdir "$out/obj_fifo" -o sim \
-  tests/unit/front/pnc_sample_fifo_tb.sv rtl/pnc_sample_fifo.sv rtl/pnc_sync.sv > "$out/build_fifo.log" 2>&1
+  tests/unit/front/pnc_sample_fifo_tb.sv $source_dir/pnc_sample_fifo.sv $source_dir/pnc_sync.sv > "$out/build_fifo.log" 2>&1
 for clk_ns in 0.909 5.0; do
   for seed in 1 2; do
     log=$out/run_fifo_${clk_ns}_$seed.log
