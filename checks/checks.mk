@@ -58,6 +58,8 @@ MODELS_COMPARE_DIR ?= $(CHECKS_DIR)/compare_models
 MODELS_LIST_PS ?= 1.0
 MODELS_MAX_PS ?= $(MODEL_CHECK_TOLERANCE)
 MODELS_TOUCHED ?=
+# Arcs that the change adds, each as pin:related:timing_type
+MODELS_NEW_ARCS ?=
 
 .PHONY: compare-models
 
@@ -70,6 +72,7 @@ compare-models: checks/compare_models.py checks/compare_timing_model.py
 	for corner in slow typical fast; do \
 	  $(PYTHON) checks/compare_models.py --before $(MODELS_BEFORE)/labasa_pnc_$$corner.lib --after $(MODELS_AFTER)/labasa_pnc_$$corner.lib \
 	    --list-ps $(MODELS_LIST_PS) --max-ps $(MODELS_MAX_PS) $(foreach pin,$(MODELS_TOUCHED),--touched '$(pin)') \
+	    $(foreach arc,$(MODELS_NEW_ARCS),--new-arc '$(subst :, ,$(arc))') \
 	    --details $(MODELS_COMPARE_DIR)/moved_$$corner.tsv \
 	    > $(MODELS_COMPARE_DIR)/compare_$$corner.txt; result=$$?; \
 	  grep -E 'FAIL|listed|^  ' $(MODELS_COMPARE_DIR)/compare_$$corner.txt | grep -Ev '^(PASS|FAIL) timing model'; \

@@ -240,6 +240,9 @@ def main():
     parser.add_argument("--touched", action="append", default=[],
                         help="a pin pattern of arcs that the change is meant to move: listed with their change, "
                              "not failed (may be given more than once)")
+    parser.add_argument("--new-arc", action="append", default=[],
+                        help="an arc that the change adds, as 'pin related timing_type' (patterns allowed): listed "
+                             "with its tables, not failed (may be given more than once)")
     options = parser.parse_args()
     if not 0 <= options.list_ps <= options.max_ps:
         parser.error("need 0 <= --list-ps <= --max-ps")
@@ -267,12 +270,25 @@ def main():
         if pins:
             print(f"FAIL {label}: {' '.join(pins[:10])} ({len(pins)} in all)")
             failed += 1
+    # An arc that the change adds is named on the command line
+    def expected_new(key):
+        text = " ".join(key)
+        return any(fnmatch.fnmatchcase(text, pattern + " *") or fnmatch.fnmatchcase(text, pattern)
+                   for pattern in options.new_arc)
+
     missing_arcs = sorted(before.arcs - after.arcs)
-    extra_arcs = sorted(after.arcs - before.arcs)
+    extra_arcs = sorted(arc for arc in after.arcs - before.arcs if not expected_new(arc))
+    added_arcs = sorted(arc for arc in after.arcs - before.arcs if expected_new(arc))
     for label, arcs in (("arc missing after", missing_arcs), ("arc new after", extra_arcs)):
         for arc in arcs:
             print(f"FAIL {label}: {' '.join(arc)}")
         failed += bool(arcs)
+    for arc in added_arcs:
+        print(f"new after, added by the change: {' '.join(arc)}")
+    for pattern in options.new_arc:
+        if not any(expected_new(arc) and fnmatch.fnmatchcase(" ".join(arc), pattern + "*") for arc in added_arcs):
+            print(f"FAIL no new arc matches --new-arc '{pattern}'")
+            failed += 1
 
     # Table by table: the largest difference and where it sits
     results = {}
@@ -284,7 +300,7 @@ def main():
             results[key] = ("missing after", None)
             continue
         if old is None:
-            results[key] = ("new after", None)
+            results[key] = ("added" if expected_new(key) else "new after", None)
             continue
         fault = shape_fault(old, new)
         if fault:
@@ -315,7 +331,7 @@ def main():
 
     compared = [moved for fault, moved in results.values() if moved is not None]
     value_count = sum(len(moved) for moved in compared)
-    faults = {key: fault for key, (fault, _) in results.items() if fault}
+    faults = {key: fault for key, (fault, _) in results.items() if fault and fault != "added"}
     failed += bool(faults)
 
     def worst(moved):
@@ -336,7 +352,8 @@ def main():
     for row_key, keys in sorted(rows.items()):
         pin, related, kind, sense, group, table = row_key
         measured = [(worst(results[key][1]), key[0]) for key in keys if results[key][1]]
-        bad = [results[key][0] for key in keys if results[key][0]]
+        bad = [results[key][0] for key in keys if results[key][0] and results[key][0] != "added"]
+        added = [key for key in keys if results[key][0] == "added"]
         if measured and max(abs(item[0][0]) for item in measured) > 0:
             point, bit = max(measured, key=lambda item: abs(item[0][0]))
             difference = point[0]
@@ -349,6 +366,8 @@ def main():
             difference_text = "0.00" if measured else "-"
         if bad:
             result = f"FAIL, {bad[0]}" + (f" ({len(bad)} bits)" if len(bad) > 1 else "")
+        elif added and not measured:
+            result = "new, added by the change"
         elif abs(difference) > options.max_ps and touched(pin, keys):
             result = f"touched, over {options.max_ps:g} ps"
         elif abs(difference) > options.max_ps:
@@ -407,7 +426,8 @@ def main():
           f"largest difference {largest_text}, {over_list} tables over {options.list_ps:g} ps, {over_max} over {options.max_ps:g} ps"
           + (f" and {over_touched} more on touched arcs" if options.touched else "") + ", "
           f"{len(missing_arcs)} arcs and {sum(fault == 'missing after' for fault in faults.values())} tables missing, "
-          f"{len(extra_arcs)} arcs and {sum(fault == 'new after' for fault in faults.values())} tables new, "
+          f"{len(extra_arcs)} arcs and {sum(fault == 'new after' for fault in faults.values())} tables new"
+          + (f" ({len(added_arcs)} more added by the change)" if options.new_arc else "") + ", "
           f"{sum(fault not in ('missing after', 'new after') for fault in faults.values())} shape mismatches, "
           f"{len(interpolated)} tables with moved index points, "
           f"{len(missing_pins) + len(extra_pins)} pins in one model only")

@@ -12,7 +12,7 @@ REPAIR_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) PNR_RESULTS=$(REPAIR_PNR)
   PIN_TABLE=doc/pins_compact_repair.rst PIN_TABLE_TARGET=repair-pin-table
 
 .PHONY: repair-place repair-check-floorplan repair-early repair-equiv-placed repair-layout repair-gds repair-power-sources \
-  repair-pin-table repair-checks repair-compare-models repair-picture repair-hold-buffers
+  repair-pin-table repair-checks repair-compare-models repair-compare-models-bad repair-picture repair-hold-buffers
 
 # Spare clusters go in once the clock tree stage has stitched the chains again
 $(REPAIR_PNR)/spares.odb: flow/place_spares.tcl flow/spare_clusters.tcl $(PNR_COMMON) flow/compact.tcl flow/compact_gated.tcl \
@@ -55,11 +55,12 @@ repair-checks: repair-gds $(REPAIR_SRC)/applied
 
 # Release 2.2's timing models against release 2.1's, arc by arc. Every arc
 # moves with a new layout, so this lists each move and fails only where an arc
-# or a pin is missing from one of them.
+# or a pin is missing from one of them, or is new other than rst_n's recovery
+# check against fe_clk, which the write side's new reset synchronizer brings.
 repair-compare-models:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) compare-models MODELS_BEFORE=$(GATED_BUILD)/views \
 	  MODELS_AFTER=$(REPAIR_BUILD)/views MODELS_COMPARE_DIR=$(REPAIR_BUILD)/checks/compare_models \
-	  MODELS_MAX_PS=1000000
+	  MODELS_MAX_PS=1000000 MODELS_NEW_ARCS=rst_n:fe_clk:setup_rising
 
 # The picture marks the cells of the two reset synchronizers that the repair adds
 repair-picture: repair-layout
@@ -74,3 +75,16 @@ repair-picture: repair-layout
 # Hold buffers by the kind of path they pad
 repair-hold-buffers: repair-layout
 	$(REPAIR_MAKE) -o $(REPAIR_PNR)/final.odb hold-buffers HOLD_BUFFERS_REPORT=$(REPAIR_BUILD)/checks/hold_buffers.txt
+
+# Without the named arc, or with a name that no new arc has, the comparison must fail
+repair-compare-models-bad:
+	for arcs in "" "rst_n:fe_clk:hold_rising"; do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) compare-models MODELS_BEFORE=$(GATED_BUILD)/views \
+	    MODELS_AFTER=$(REPAIR_BUILD)/views MODELS_COMPARE_DIR=$(REPAIR_BUILD)/checks/compare_models_bad \
+	    MODELS_MAX_PS=1000000 MODELS_NEW_ARCS="$$arcs" > $(REPAIR_BUILD)/checks/compare_models_bad.log 2>&1 && \
+	    { echo "FAIL  repair-compare-models-bad: passed with MODELS_NEW_ARCS='$$arcs'"; exit 1; }; \
+	  grep -m 1 -E "^FAIL (arc new after: rst_n fe_clk setup_rising|no new arc matches)" \
+	    $(REPAIR_BUILD)/checks/compare_models_bad/compare_slow.txt || \
+	    { echo "FAIL  repair-compare-models-bad: no failure named the arc with MODELS_NEW_ARCS='$$arcs'"; exit 1; }; \
+	done
+	@echo "PASS  repair-compare-models-bad: the comparison fails without the added arc named and on a wrong name"
