@@ -19,7 +19,10 @@ Release 1.4 gives their runs. D1 to D5 come from a review of the release 2.0 cha
 out anew on the modem top's 243 x 162 um slot) made before the work, and D6 to D10 from its trial layouts and
 sign-off, which the run record Release 2.0 gives. G1 to G5 come from a review of the release 2.1 change (a clock
 gate ahead of each macro, for power) made before the work, and G6 to G10 from its layout, sign-off and checks,
-which the run record Release 2.1 gives. Each serious finding has a test or a run that covers it. Bench runs are named by their
+which the run record Release 2.1 gives. F1 is a fault of releases 1.0 to 2.1 in the sample FIFO's core reset, seen
+in simulation after release 2.1, and F2 to F5 come from a review of its repair (release 2.2), worked from the
+requirements, the plan, the specification and the change. The run record Release 2.2 gives their runs. Each
+serious finding has a test or a run that covers it. Bench runs are named by their
 ``+test=`` argument. All twelve pass in Verilator, through sign-off's bench check, and in the four-state simulator
 (``make sim-bench``). Sign-off's coverage check passes its 90% bars on lines and branches, and its mutant check
 passes with 27 of 30 mutants caught (20 of 20 in the control logic). The four-state reset-only simulation, the scan
@@ -98,12 +101,15 @@ says what has run and what has not.
        side sees 23 entries in a 16-entry FIFO. ``fe_rst_n`` alone changes all Gray bits at once under a running
        synchronizer. The store then takes sample 1,000 as sample 0 for good.
      - Serious
-     - Each reset is synchronized into the other domain and clears both sides of the FIFO. ``s_axis_tready`` is
-       low while either side is in reset. After any reset the store drops samples through the first tlast. The
-       estimator is reset with ``rst_n``.
+     - Each reset clears both sides of the FIFO. ``fe_rst_n`` reaches the read side through a synchronizer on clk.
+       The pin sets the core reset's synchronizers on the write side and on the read side, and the read side is
+       released only after the write side, so no ``fe_clk`` edge is needed inside the ``rst_n`` pulse (F1).
+       ``s_axis_tready`` is low while either side is in reset. After any reset the store drops samples through
+       the first tlast. The estimator is reset with ``rst_n``.
      - test=reset_core, test=reset_fe and test=reset_both, mid-symbol and in each cycle of a pointer transfer,
-       then checking the next whole symbol.
-     - All three pass.
+       then checking the next whole symbol, with ``fe_clk`` running. ``make unit-fifo-reset`` with ``fe_clk``
+       stopped in the ``rst_n`` pulse (F1).
+     - All three pass on every release. ``make unit-fifo-reset`` passes on release 2.2 only.
    * - R8
      - With the divider clocked from a leaf at about 300 ps, 60 ps to QN, a 28 ps buffer, a 30 ps test mux and a
        70 ps lite tree put ``lite_clk`` at about 490 ps against 420.
@@ -965,3 +971,52 @@ says what has run and what has not.
      - The gated copy changes no read-data use, and CI runs the bench on release 2.0's ungated copy beside it.
      - ``make metal-bench`` and ``make metal-sim-bench`` in CI beside the gated runs.
      - Pass in both simulators.
+   * - F1
+     - ``rst_n`` is pulsed for its 16 ``clk`` cycles while ``fe_clk`` is stopped, or makes only one or two edges.
+       The core reset reaches the FIFO's write side through a plain two-stage synchronizer on ``fe_clk``, so the
+       write side is never reset. ``s_axis_tready`` rises with the pin and no ``fe_clk``, the read side reads
+       entries from before the reset again, and FRAME_ERR is set or the next symbol is lost.
+     - Serious
+     - Release 2.2: the write side's copy of the core reset is a reset synchronizer on ``fe_clk`` that the pin
+       sets and that the core reset holds, the port and the write stay closed until ``fe_clk`` releases it, and
+       the read side's copy is released on clk two edges after the write side's (plan, Clocks and resets).
+       Releases 1.0 to 2.1 keep the fault (integration notes, Release 2.2).
+     - ``make unit-fifo-reset``: the real reset synchronizers and front cluster, ``fe_clk`` stopped and with 0,
+       1, 2 and 3 edges in the pulse and running throughout, 8 seeds at FFT_PAR 4 and 8, checking the port,
+       every sample taken, no flag and the next symbol loaded whole. ``make unit-fifo-reset-bad`` on release
+       2.1.
+     - Pass on release 2.2 (96 runs). Release 2.1 fails all 64 runs with fewer than three edges, on
+       ``s_axis_tready`` high with ``fe_clk`` stopped, then FRAME_ERR or an estimate error and a symbol drop.
+   * - F2
+     - The first repair wrote on ``s_axis_tvalid & s_axis_tready``, and ``s_axis_tready`` holds both reset pins,
+       so the pins reached 667 ``fe_clk`` registers (entries, pointers, ready). Sign-off's crossing check fails:
+       ``fail reset/rst_n: rst_n to u_front.u_fifo.entry[0][0] ... and 664 more``.
+     - Serious
+     - The write takes the same terms after the synchronizers, whose flops the pins set at once, and the pins
+       reach only the port.
+     - Sign-off's crossing check on release 2.2.
+     - Pass (sign-off, release 2.2).
+   * - F3
+     - ``fe_rst_n`` is pulsed while ``fe_clk`` is stopped. The write pointer is cleared only on ``fe_clk`` edges
+       two cycles into the pulse, while the read side leaves reset two clk edges after ``fe_reset`` falls, so
+       it reads old entries again and then runs past the write pointer.
+     - Moderate
+     - None. The specification asks for 8 ``fe_clk`` cycles with ``fe_clk`` running through them, which clears
+       the write pointer, and the plan says why. Changing the ``fe_rst_n`` release would move the window in
+       which a finished symbol is kept or discarded, which the specification states.
+     - None. A scratch simulation of the review showed the case.
+     - Open, outside the specification.
+   * - F4
+     - The plan gave 8 clk cycles plus 3 ``fe_clk`` cycles from ``rst_n`` to ``s_axis_tready``, leaving out a
+       first stage that resolves late and the crossing's 0.909 ns bound.
+     - Minor
+     - The plan gives 17.2 ns at worst, against the specification's 22.7 ns.
+     - ``make unit-fifo-reset``, case running.
+     - Pass: 9.7 to 11.5 ns in simulation.
+   * - F5
+     - The specification gave no time for ``s_axis_tready`` when ``fe_clk`` is stopped as ``rst_n`` rises.
+     - Minor
+     - The specification gives 4 ``fe_clk`` cycles after ``fe_clk`` runs again, or the table's time if that ends
+       later.
+     - ``make unit-fifo-reset`` checks 4 ``fe_clk`` cycles after the first edge.
+     - Pass: high on the third edge, 4.07 ns after the first.

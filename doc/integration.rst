@@ -198,7 +198,7 @@ Resets
      - AXI4-Lite requests and ``est_ready`` within 16 ``clk`` cycles, ``s_axis_tready`` within 16 ``clk``
        cycles plus 4 ``fe_clk`` cycles
    * - ``fe_rst_n``
-     - 8 ``fe_clk`` cycles, with ``fe_clk`` running
+     - 8 ``fe_clk`` cycles, with ``fe_clk`` running through them
      - The ``fe_clk`` domain and both sides of the sample FIFO. The symbol being stored is discarded without a
        flag, and the waiting symbols, estimates, registers and output go on
      - ``s_axis_tready`` within 5 ``fe_clk`` cycles
@@ -520,6 +520,61 @@ tree arcs of ``clk`` grow by up to 16 ps at SS, with the tree.
 In scan shift the gates are open, so the macros take every shift clock, as on release 2.0. The chains are the new
 layout's own, 16 of 639 or 640 flops (no flop was added), and chain 5 again holds the ``lite_clk`` flops with room
 for one more. The DFT flow of the modem should take the chain order from release 2.1's netlist.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with the sample FIFO's reset repaired. On releases 1.0 to 2.1 the core reset reaches
+the FIFO's ``fe_clk`` side through a synchronizer that needs ``fe_clk`` edges, so an ``rst_n`` pulse with
+``fe_clk`` stopped, or with fewer than three ``fe_clk`` edges in it, leaves that side out of reset: ``s_axis_tready``
+rises without ``fe_clk``, samples from before the reset reach the store again, and FRAME_ERR can be set or the
+next symbol lost. A top that uses one of those releases must keep ``fe_clk`` running for at least three edges
+inside every ``rst_n`` pulse. Release 2.2 meets the specification as written, with ``fe_clk`` running or stopped
+(section Resets).
+
+Registers, ports, the other reset behaviour and the function are release 2.1's, and ID still reads 0x504E4303.
+The netlist has two more reset synchronizers and the layout is new on the same slot, so it is a new mask set:
+
+================================= ================================== ==================================
+View                              Release 2.1                        Release 2.2
+================================= ================================== ==================================
+Outline (die, LEF ``SIZE``)       243.000 x 162.000 um               243.000 x 162.000 um
+FIFO reset synchronizers          none                               ``u_clock_reset.u_reset_fifo_write``
+(netlist)                                                            and ``u_reset_fifo_read``
+Timing model arcs                 -                                  one more, ``rst_n`` recovery
+                                                                     against ``fe_clk``
+Pin table                         ``doc/pins_compact_gated.rst``     ``doc/pins_compact_repair.rst``
+Views                             ``build/gated/views``              ``build/repair/views``
+Power at TT, workload run         103.6 mW                           103.8 mW
+================================= ================================== ==================================
+
+The new arc is the recovery check of ``rst_n`` at the write side's synchronizer, which the pin sets
+asynchronously. Like the pin's recovery arc against ``clk`` it has no hold or removal side, and the top's reset
+exceptions for ``rst_n`` (section Timing at the ports) cover it. The pin positions come from the new layout. Timing at the ports,
+from flat timing of each final netlist at SS (``make check-timing-model``, ``flat_ports_slow.tsv`` in each
+release's views), stays inside the specification's budgets, and a top timed on release 2.1's models must be timed
+again with release 2.2's:
+
+========================================== ================ ================
+Figure at the pins (SS)                    Release 2.1      Release 2.2
+========================================== ================ ================
+``s_axis_*`` setup, hold (``fe_clk``)      199.8, 81.3 ps   180.3, 75.6 ps
+``s_axis_tready`` clock to output          273.2 to 384.4   254.3 to 378.7
+``est_*`` setup, hold                      96.3, 180.8 ps   72.5, 196.8 ps
+``est_ready`` clock to output              354.6 to 449.2   367.9 to 610.3
+``m_axis_tready`` setup, hold              76.2, 179.8 ps   53.1, 205.7 ps
+``m_axis_*`` clock to output               317.2 to 519.1   337.8 to 560.4
+AXI4-Lite inputs setup, hold               334.1, 208.6 ps  238.7, 214.4 ps
+AXI4-Lite outputs and ``irq`` to output    330.2 to 485.2   350.5 to 515.4
+``scan_in`` setup, hold (``clk``)          -7.1, 186.8 ps   -64.8, 199.1 ps
+``scan_out`` clock to output               330.1 to 525.4   351.1 to 555.7
+========================================== ================ ================
+
+``est_ready``'s latest output runs from the core reset's synchronizer, which now also holds the FIFO's write side,
+and keeps 139 ps of slack in sign-off against its budget. ``make repair-compare-models`` lists every arc of the
+SS, TT and FF models against release 2.1's. The chains are the new layout's own, 16 of 639 or 640 flops (the new
+synchronizer flops are not scan flops, as the others are not), and the DFT flow of the modem should take the chain
+order from release 2.2's netlist.
 
 Seven-layer set-up
 ------------------

@@ -450,7 +450,7 @@ in reset.
        flag. A symbol whose ``s_axis_tlast`` was taken less than three ``clk`` cycles before ``fe_rst_n`` falls
        may be kept or discarded. One taken earlier is kept. Waiting symbols, estimates, registers and the
        output go on
-     - 8 ``fe_clk`` cycles, with ``fe_clk`` running
+     - 8 ``fe_clk`` cycles, with ``fe_clk`` running through them
      - ``s_axis_tready`` rises within 5 ``fe_clk`` cycles after ``fe_rst_n`` rises
    * - Both
      - All of the above
@@ -459,10 +459,12 @@ in reset.
 
 Either reset pin lowers ``s_axis_tready`` at once, without waiting for a clock edge, and the samples in the FIFO
 are discarded. If ``fe_clk`` stops, the FIFO's ``fe_clk`` side stays in reset until ``fe_clk`` runs again, and
-``s_axis_tready`` stays low meanwhile. After either reset the sample stream is dropped up to and including the
-first ``s_axis_tlast``, and symbol numbers pair the symbols and estimates that follow. A symbol being sent when
-``rst_n`` falls is cut off without ``m_axis_tlast``. ``test_mode`` = 1 bypasses the reset synchronizers, so each
-reset then acts directly from its pin.
+``s_axis_tready`` stays low meanwhile. If ``fe_clk`` is stopped when ``rst_n`` rises, ``s_axis_tready`` rises
+within 4 ``fe_clk`` cycles after ``fe_clk`` runs again, or within the time of the table, whichever ends later.
+After either reset the sample stream is dropped up to and including the first ``s_axis_tlast``, and symbol numbers
+pair the symbols and estimates that follow. A symbol being sent when ``rst_n`` falls is cut off without
+``m_axis_tlast``. ``test_mode`` = 1 bypasses the reset synchronizers, so each reset then acts directly from its
+pin.
 
 Where requests meet
 -------------------

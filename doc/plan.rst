@@ -279,6 +279,11 @@ Lite reset released                                      two stages on lite_clk 
 Core reset released                                      two stages on clk           7 or 8
 Lite side sees the core out of reset (``core_up``)       one lite_clk register       9 or 10
 AXI4-Lite readies may rise                               one lite_clk register       11 or 12
+Sample FIFO's write side released                        two stages on fe_clk        7 or 8, then 2 fe_clk
+                                                                                     edges
+``s_axis_tready`` may rise                               one fe_clk register         one fe_clk edge later
+Sample FIFO's read side released                         two stages on clk           2 clk edges after the
+                                                                                     write side
 ======================================================== =========================== ==========================
 
 Which of the two figures applies depends on the phase of lite_clk. The testbench releases the early, lite and core
@@ -289,9 +294,19 @@ directly. The registers themselves use
 synchronous resets, because ASAP7's scan flops have no reset pin, and the clock gates are forced open while their
 domain is in reset. The minimum reset lengths in the interface specification (section Resets) cover these chains
 with margin. 16 clk cycles hold the clk domain for more than the 10-cycle FFT pipeline, give the lite registers
-eight lite_clk edges, and last 14.5 ns, which is more than the three fe_clk cycles (6.1 ns) that the FIFO's far
-side needs. Eight fe_clk cycles (16.3 ns) cover the fe synchronizer and the two clk stages that carry the fe reset
-to the read side.
+eight lite_clk edges, and last 14.5 ns. The sample FIFO's two sides need no ``fe_clk`` edge inside the pulse,
+because the pin sets both of their synchronizers. If ``fe_clk`` is stopped, the write side stays in reset with
+``s_axis_tready`` low until ``fe_clk`` runs again. The first ``fe_clk`` edge in reset clears the write pointer,
+and the write side is released on the second edge after the core reset. The read side waits two clk edges more, so
+it compares its pointer with a write pointer that has already returned to zero and never reads an entry from
+before the reset. With ``fe_clk`` running, ``s_axis_tready`` rises 8 clk cycles plus 3 ``fe_clk`` cycles after
+``rst_n`` rises, or one clk and one ``fe_clk`` cycle later where a first stage resolves late. The crossing's
+0.909 ns bound adds at most one more clk cycle, which gives 17.2 ns at worst, inside the specification's 16 clk cycles
+plus 4 ``fe_clk`` cycles (22.7 ns). If ``fe_clk`` was stopped through the release, the core reset has long settled
+when it runs again, and ``s_axis_tready`` rises on its third edge. Eight fe_clk cycles (16.3 ns) cover the fe
+synchronizer and the two clk stages that carry the fe reset to the read side. The write pointer is cleared only on
+``fe_clk`` edges inside the ``fe_rst_n`` pulse, which is why the specification asks for ``fe_clk`` to run through
+those eight cycles.
 
 Floorplan
 ---------
