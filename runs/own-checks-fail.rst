@@ -391,3 +391,26 @@ uncertainty raised to 20 ps (35 pin groups negative, such as bank a0's write dat
 without the fast parasitics (``no file .../labasa_pnc_fast.spef``). The channel spares count failed when told to
 expect seven channels on release 2.1's DEF (``8 soft blockages, 7 channels expected``), and the store write net
 count failed when told to expect 700 write data pins (``768 write data pins reached, 700 expected``).
+
+Release 2.2
+-----------
+
+Each check that release 2.2 adds or changes was seen to fail on a bad input, and to pass on release 2.2's own
+files.
+
+The FIFO reset bench fails on release 2.1's copy in every run with fewer than three ``fe_clk`` edges in the
+``rst_n`` pulse (``make unit-fifo-reset-bad``, 64 of 96 runs), and ``run_fifo_reset.sh --expect-fault`` fails on
+the repaired copy, whose fault cases pass. A deliberately wrong expected sample made the data check fail.
+
+.. code-block:: text
+
+   FFT_PAR=4 stopped seed 1: FAIL s_axis_tready rose 14.820 ns after rst_n fell, rst_n high and fe_clk stopped|estimate error event|symbol drop event
+   failed as expected: edges0 (16 runs) edges1 (16 runs) edges2 (16 runs) stopped (16 runs)
+
+The model comparison (``make repair-compare-models-bad``) fails against release 2.1's models when the arc that
+the change adds is not named, and when the name given matches no new arc:
+
+.. code-block:: text
+
+   FAIL arc new after: rst_n fe_clk setup_rising - -
+   FAIL no new arc matches --new-arc 'rst_n fe_clk hold_rising'

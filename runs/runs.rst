@@ -58,6 +58,9 @@ Release 2.1 sign-off        10e2535   sign-off     +47.5   0       +6.3   0     
 Kit deck, 340 windows, 2.1  bd9cd70   own check    -       -       -      -          7     -            release-2.1.rst
 Kit deck rerun, stock rules 9f8d64f   own check    -       -       -      -          0     -            release-2.1.rst
 Six releases, clean         24d79d5   sign-off     +47.5   0       +6.3   0          0     9,224        release-2.1.rst
+Repair, first write         0c5100a + crossings    -       -       -      -          -     -            release-2.2.rst
+Release 2.2 layout          4628b18   route        +38.4 f 0       +7.3 f 2 edges    0     -            release-2.2.rst
+Release 2.2 sign-off        4628b18   sign-off     +44.8   0       +6.1   0          0     9,286        release-2.2.rst
 =========================== ========= ============ ======= ======= ====== ========== ===== ============ ==========================
 
 \* synthesis's own layout estimate of the miss, worst clock. Area is standard cells without the macros. The
@@ -68,3 +71,6 @@ sign-off did not run. From release 1.3 on the area includes the 145.7 um2 of spa
 the spares and the new stitch order; "timing and IR" is sign-off without the function and deck groups. The
 gated layout's overflow is the tracks over the adjusted capacity with free tracks on every edge (GRT-9010), and
 the first window DRC of release 2.1 failed seven windows on GATE.S.1 before the bar took sign-off's stock rules.
+The first write of release 2.2's repair, on uncommitted changes to 0c5100a, failed sign-off's crossing check,
+run alone on its layout; its own layout reached the final database (the same stages and settings) but was not
+signed off.

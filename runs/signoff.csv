@@ -44,6 +44,21 @@ labasa_pnc_compact_gated,setup_slack_ns,0.047456
 labasa_pnc_compact_gated,synth_cells,52770
 labasa_pnc_compact_gated,timed_endpoints,54814
 labasa_pnc_compact_gated,wire_length_um,502466
+labasa_pnc_compact_repair,bench_latency_cycles,3734
+labasa_pnc_compact_repair,bench_symbol_cycles,4578
+labasa_pnc_compact_repair,cell_area_um2,9285.61
+labasa_pnc_compact_repair,core_area_um2,37635.1
+labasa_pnc_compact_repair,die_area_um2,39366
+labasa_pnc_compact_repair,excepted_endpoints,186
+labasa_pnc_compact_repair,exceptions,11
+labasa_pnc_compact_repair,hold_slack_ns,0.006052
+labasa_pnc_compact_repair,max_delays_ns,6.795
+labasa_pnc_compact_repair,period_ns,0.909
+labasa_pnc_compact_repair,power_mw,103.826
+labasa_pnc_compact_repair,setup_slack_ns,0.044822
+labasa_pnc_compact_repair,synth_cells,53009
+labasa_pnc_compact_repair,timed_endpoints,54828
+labasa_pnc_compact_repair,wire_length_um,508798
 labasa_pnc_eco,bench_latency_cycles,3734
 labasa_pnc_eco,bench_symbol_cycles,4578
 labasa_pnc_eco,cell_area_um2,9102.57
