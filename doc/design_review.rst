@@ -1001,9 +1001,10 @@ says what has run and what has not.
        two cycles into the pulse, while the read side leaves reset two clk edges after ``fe_reset`` falls, so
        it reads old entries again and then runs past the write pointer.
      - Moderate
-     - None. The specification asks for 8 ``fe_clk`` cycles with ``fe_clk`` running through them, which clears
-       the write pointer, and the plan says why. Changing the ``fe_rst_n`` release would move the window in
-       which a finished symbol is kept or discarded, which the specification states.
+     - None. The specification asks for 8 ``fe_clk`` cycles with ``fe_clk`` running through them, which clear
+       the write pointer before the read side is released, and the plan says why. The review's fix, a register
+       set by the pin and cleared after the pointer clear in place of ``fe_reset`` at the clk synchronizer, was
+       not taken, because the case lies outside the specification.
      - None. A scratch simulation of the review showed the case.
      - Open, outside the specification.
    * - F4

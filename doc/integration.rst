@@ -526,11 +526,12 @@ Release 2.2
 
 Release 2.2 is release 2.1 with the sample FIFO's reset repaired. On releases 1.0 to 2.1 the core reset reaches
 the FIFO's ``fe_clk`` side through a synchronizer that needs ``fe_clk`` edges, so an ``rst_n`` pulse with
-``fe_clk`` stopped, or with fewer than three ``fe_clk`` edges in it, leaves that side out of reset: ``s_axis_tready``
-rises without ``fe_clk``, samples from before the reset reach the store again, and FRAME_ERR can be set or the
-next symbol lost. A top that uses one of those releases must keep ``fe_clk`` running for at least three edges
-inside every ``rst_n`` pulse. Release 2.2 meets the specification as written, with ``fe_clk`` running or stopped
-(section Resets).
+``fe_clk`` stopped, or with fewer than three ``fe_clk`` edges in it, leaves that side out of reset.
+``s_axis_tready`` then rises without ``fe_clk``, samples from before the reset reach the store again, and
+FRAME_ERR can be set or the next symbol lost. A top that uses one of those releases must keep ``fe_clk`` running
+through every ``rst_n`` pulse, whose 16 ``clk`` cycles hold about seven ``fe_clk`` edges against the three that
+the FIFO needs. Release 2.2 meets the specification as written, with ``fe_clk`` running or stopped (section
+Resets).
 
 Registers, ports, the other reset behaviour and the function are release 2.1's, and ID still reads 0x504E4303.
 The netlist has two more reset synchronizers and the layout is new on the same slot, so it is a new mask set:

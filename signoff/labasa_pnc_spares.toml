@@ -34,7 +34,7 @@ reason = "the scan chains are stitched in layout; in functional use scan_en and 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_front.u_fifo.write_gray*", "u_front.u_fifo.read_gray*"]
-reason = "Gray-coded FIFO pointers, which change one bit per clock"
+reason = "Gray-coded FIFO pointers, which change one bit per clock except when a reset clears them. With fewer than three fe_clk edges in an rst_n pulse the write pointer clears under a running reader, a fault that release 2.2 repairs"
 
 [[crossing]]
 scheme = "qualified"
@@ -52,7 +52,7 @@ reason = "the reset pins assert the reset synchronizers asynchronously and are r
 scheme = "synchroniser"
 from = ["u_clock_reset.u_reset_core.stage_2*", "u_clock_reset.u_reset_fe.stage_2*"]
 modes = ["func"]
-reason = "each domain's reset is synchronized into the other one to clear both sides of the sample FIFO"
+reason = "each domain's reset is synchronized into the other one to clear both sides of the sample FIFO. The core reset reaches the fe_clk side only on fe_clk edges, a fault that release 2.2 repairs"
 
 [[crossing]]
 scheme = "other"
