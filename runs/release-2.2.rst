@@ -56,7 +56,9 @@ failed:
 The write now takes the same terms after the synchronizers, whose flops the pins set at once, and the crossing
 check passes (9 of 9). The review also found that ``fe_rst_n`` with ``fe_clk`` stopped has the same fault (F3).
 The specification asks for eight running ``fe_clk`` cycles in that pulse, which clear the write pointer, so that
-path was not changed, and the specification and the plan now say so plainly.
+path was not changed, and the specification and the plan now say so plainly. The review found no other crossing
+that needs a clock which the specification lets stop: ``fe_clk`` is the only such clock, and the FIFO holds all
+of its crossings.
 
 On the repaired copy ``make unit-fifo-reset`` passes all 96 runs. ``s_axis_tready`` rises on the third ``fe_clk``
 edge after ``fe_clk`` runs again (4.07 ns after the first edge in all 80 stopped and edge runs) and 9.7 to 11.5 ns
