@@ -15,7 +15,7 @@ repair-macro-gates: repair-layout
 # DRC of every window, as for releases 2.0 and 2.1: the windows that
 # sign-off's draw leaves out are checked by the kit's deck one by one, with the
 # rules of the three releases' sign-off markers in the bar
-REPAIR_DRC := COMPACT_BUILD=$(REPAIR_BUILD) COMPACT_PNR=$(REPAIR_PNR) COMPACT_SIGNOFF_DIR=$(REPAIR_SIGNOFF_DIR) \
+REPAIR_DRC := COMPACT_BUILD=$(REPAIR_BUILD) COMPACT_SIGNOFF_DIR=$(REPAIR_SIGNOFF_DIR) \
   COMPACT_DRC_UNCHECKED=checks/repair_drc_windows.txt COMPACT_DRC_DRAWN=checks/repair_drc_signoff_windows.txt \
   COMPACT_DRC_TABLE=runs/release-2.2-drc.txt \
   COMPACT_DRC_STOCK="build/signoff/labasa_pnc_compact/drc/violations.txt build/signoff/labasa_pnc_compact_gated/drc/violations.txt $(REPAIR_SIGNOFF_DIR)/drc/violations.txt"

@@ -135,6 +135,17 @@ largest move is ``est_ready``'s output from ``clk`` (+157 ps at SS), whose path 
 synchronizer, 139 ps inside its budget in sign-off. ``make repair-equiv-placed`` proves the placed netlist equal to
 the repaired RTL.
 
+Clean rebuild
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of d414b23 with an empty ``HOME`` (layouts on 8
+threads, sign-offs on 4 each) rebuilt all seven releases, and each gave SIGNOFF PASS. It took 2 hours 48 minutes,
+with release 2.2's sign-off last, after release 1.3's, and the window DRC below beside its last 40 minutes. No
+more than three sign-offs ran at once, and the machine's used memory, sampled every 10 seconds, peaked at 45.0 GB
+of 47 GB, 79 minutes in, with three sign-offs; no process was killed. ``runs/signoff.csv`` came out unchanged, so
+every recorded figure of the seven releases is as before, and release 2.2's final DEF and netlist are byte for
+byte the trial layout's. Release 2.2's models compared with release 2.1's as in the trial.
+
 Not run or unchecked
 --------------------
 
