@@ -135,6 +135,22 @@ largest move is ``est_ready``'s output from ``clk`` (+157 ps at SS), whose path 
 synchronizer, 139 ps inside its budget in sign-off. ``make repair-equiv-placed`` proves the placed netlist equal to
 the repaired RTL.
 
+DRC of every window
+-------------------
+
+Sign-off's draw took 85 of the 425 windows, and its drc check passed. ``make repair-drc-windows`` lists the other
+340 (``checks/repair_drc_windows.txt``), and ``make repair-window-drc`` ran the kit's deck on each one alone, on
+the trial layout (byte for byte the clean rebuild's) with the stock markers of the clean rebuild's release 2.0 and
+2.1 sign-offs and the trial's own in the bar (5 threads, 53 minutes, beside the clean rebuild's last sign-offs).
+All 340 passed, and ``runs/release-2.2-drc.txt`` (``make repair-drc-table``) gives every window:
+
+.. code-block:: text
+
+   windows: 340 judged, 0 with a mark of a class beyond sign-off's windows' or without a result
+   checked by sign-off's draw: 85, whose drc check passed (build/signoff/labasa_pnc_compact_repair/report.json)
+   checked by the kit's deck on the window alone: 340, 0 failing
+   unchecked: 0
+
 Clean rebuild
 -------------
 
@@ -149,9 +165,8 @@ byte the trial layout's. Release 2.2's models compared with release 2.1's as in 
 Not run or unchecked
 --------------------
 
-- Sign-off's DRC draws 85 of the 425 windows. The kit's deck on each of the other windows alone
-  (``make repair-window-drc``) is given below once run; the insides of the SRAM macros and the 10 nm M2 gap that
-  the kit's deck misses (design review I13) stay unchecked.
+- The insides of the SRAM macros and the 10 nm M2 gap that the kit's deck misses (design review I13) stay
+  unchecked by DRC, and the whole-die deck was not run.
 - The top bench has no case with ``fe_clk`` stopped; the FIFO reset bench covers it at the front cluster, with
   one reset a run between symbols. The bench sees the fault on release 2.1 through ``s_axis_tready`` and the flags
   first, and no run showed the lost symbol that a top-level run can show.
