@@ -162,6 +162,17 @@ of 47 GB, 79 minutes in, with three sign-offs; no process was killed. ``runs/sig
 every recorded figure of the seven releases is as before, and release 2.2's final DEF and netlist are byte for
 byte the trial layout's. Release 2.2's models compared with release 2.1's as in the trial.
 
+On that build, ``signoff run signoff/labasa_pnc_compact_repair.toml --release`` (6 threads, 38 minutes, beside a
+clean CI run) gave SIGNOFF PASS with every check run and every recorded figure within 2%:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS labasa_pnc_compact_repair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``.ci/run`` on clean clones with an empty ``HOME`` passed on 7ffc735 in 20 minutes 47 seconds, on an otherwise
+idle machine, and on 791d797 in 24 minutes 8 seconds, beside the release run.
+
 Not run or unchecked
 --------------------
 

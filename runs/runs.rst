@@ -63,6 +63,7 @@ Release 2.2 layout          4628b18   route        +38.4 f 0       +7.3 f 2 edge
 Release 2.2 sign-off        4628b18   sign-off     +44.8   0       +6.1   0          0     9,286        release-2.2.rst
 Seven releases, clean       d414b23   sign-off     +44.8   0       +6.1   0          0     9,286        release-2.2.rst
 Kit deck, 340 windows, 2.2  6e07934   own check    -       -       -      -          0     -            release-2.2.rst
+Release 2.2, release bars   d414b23   sign-off     +44.8   0       +6.1   0          0     9,286        release-2.2.rst
 =========================== ========= ============ ======= ======= ====== ========== ===== ============ ==========================
 
 \* synthesis's own layout estimate of the miss, worst clock. Area is standard cells without the macros. The
